@@ -47,8 +47,10 @@ Both levels keep a slot counter with the same rules, so they always agree.
 * A frame start at an earlier slot is a frame error and is counted. The rest of
   that frame becomes bubbles in the lanes and the decoder: no new reads,
   write-backs, records or packet decodes, while words already read finish. The
-  next frame start is accepted from 14 cycles after the early one, whatever slot
-  the counter then shows; one that comes sooner is another frame error.
+  slot counter keeps counting. The next frame start is accepted once at least 14
+  cycles have passed since the early one and the counter has reached slot 270,
+  so that a lane init sweep (slots 0 to 255) has ended; one that comes sooner is
+  another frame error and restarts the 14 cycles.
 * Without a frame start the slot counter stops at 1087.
 * Frame starts during the 300 cycles after reset are ignored and counted as frame
   errors, because the lanes are clearing their memories (see Resets).
@@ -99,7 +101,10 @@ Rules where packets meet:
   next frame for every well, provided that frame starts at slot 1088 or the
   stream stops. In slots 1075 to 1087 they are dropped and counted as late
   writes. A write that has not been applied when the next frame starts waits for
-  that frame's drained cycles. Within a lane they are applied in packet order, so two writes
+  that frame's drained cycles. Each lane queues at most 16 per-well writes; a
+  write that finds the queue full is lost without a count. This needs frames
+  shorter than 1,088 cycles back to back with per-well writes in most spare
+  slots, so a host that sends per-well writes keeps its frames at full length. Within a lane they are applied in packet order, so two writes
   to one well end with the later one.
 * A per-well write to a lane that received a lane init earlier in the same frame
   is dropped for that lane, whatever its slot. A packet that is dropped for any
