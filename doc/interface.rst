@@ -258,10 +258,15 @@ write queue and pending inits are cleared. The MBIST fail bits of the lanes and
 of the top are kept, so a failure found just before a reset is still reported.
 
 ``ta_trst_n`` is the test reset. It returns the TAP to Test-Logic-Reset with
-``IDCODE`` selected, and clears ``MBIST_RESULT`` and the request toggle's
-``ta_tck`` side. A ``clk`` side that is mid-run is not disturbed: a run in
-progress completes, but its result is not copied, because ``running`` was
-cleared.
+``IDCODE`` selected and clears ``MBIST_RESULT``. A ``clk`` side that is mid-run is
+not disturbed: the run completes, but its result is not copied, because
+``running`` was cleared.
+
+The MBIST request crosses as a pulse one ``ta_tck`` cycle long, detected by its
+rising edge on the ``clk`` side, so clearing the ``ta_tck`` side never makes an
+edge. Done and the main-in-reset flag cross as levels, so ``ta_tck`` must keep
+running during an MBIST run and during a main reset for the result and the
+abort to be seen.
 
 Either reset alone leaves the crossings consistent: the ``clk`` side's edge
 detector loads the synchronised request while in reset, so only a new request

@@ -1,0 +1,47 @@
+// Sensor capture and the stream stages from the spine to each lane
+module pcu_sensor_input #(
+  parameter int LANES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic [24*LANES-1:0] sensor_data,
+  input  logic                sensor_frame_start,
+  input  logic                forward_enable,
+  output logic [24*LANES-1:0] capture_data,
+  output logic                capture_frame_start,
+  output logic [24*LANES-1:0] lane_counts,
+  output logic [LANES-1:0]    lane_frame_start
+);
+
+  logic [24*LANES-1:0] spine1_data;
+  logic [24*LANES-1:0] spine2_data;
+  logic                spine1_frame_start;
+  logic                spine2_frame_start;
+
+  // capture at the pins
+  always_ff @(posedge clk) begin
+    capture_data <= sensor_data;
+    capture_frame_start <= sensor_frame_start;
+  end
+
+  // spine stages and per-lane stream registers
+  always_ff @(posedge clk) begin
+    spine1_data <= capture_data;
+    spine2_data <= spine1_data;
+    lane_counts <= spine2_data;
+  end
+
+  // Frame starts that the frame control ignores never reach the lanes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine1_frame_start <= 1'b0;
+      spine2_frame_start <= 1'b0;
+      lane_frame_start <= '0;
+    end else begin
+      spine1_frame_start <= capture_frame_start & forward_enable;
+      spine2_frame_start <= spine1_frame_start;
+      lane_frame_start <= {LANES{spine2_frame_start}};
+    end
+  end
+
+endmodule
