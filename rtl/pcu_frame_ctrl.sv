@@ -20,6 +20,7 @@ module pcu_frame_ctrl (
 
   localparam logic [10:0] SLOT_FIRST_SPARE = 11'd1024;
   localparam logic [10:0] SLOT_FIRST_ACCEPT = 11'd1037;
+  localparam logic [10:0] SLOT_SWEEP_DONE = 11'd270;
   localparam logic [10:0] SLOT_FIRST_LATE = 11'd1075;
   localparam logic [10:0] SLOT_LAST = 11'd1087;
   localparam logic [3:0] RESTART_GAP = 4'd14;
@@ -46,7 +47,9 @@ module pcu_frame_ctrl (
   assign forward_enable = ~window_active;
   assign start_seen = capture_frame_start & ~window_active;
   assign restart_hold = since_error < RESTART_GAP;
-  assign accept_ready = ~restart_hold & (stopped | cut | (slot >= SLOT_FIRST_ACCEPT));
+  // A cut frame may hold a lane init sweep in slots 0 to 255, so the restart
+  // also waits for slot 270.
+  assign accept_ready = ~restart_hold & (stopped | (slot >= (cut ? SLOT_SWEEP_DONE : SLOT_FIRST_ACCEPT)));
   assign frame_accepted = start_seen & accept_ready;
   assign early_start = start_seen & ~accept_ready;
   assign frame_error = capture_frame_start & (window_active | ~accept_ready);
