@@ -44,7 +44,10 @@ module pcu_adapt (
                         - 16'(brightness);
 
   always_ff @(posedge clk_t2) begin
-    t2_background_gap <= background_gap;
+    t2_background_gap[0] <= background_gap[0];
+    t2_background_gap[1] <= background_gap[1];
+    t2_background_gap[2] <= background_gap[2];
+    t2_background_gap[3] <= background_gap[3];
     t2_brightness_gap <= brightness_gap;
     t2_param <= param;
   end
@@ -65,7 +68,10 @@ module pcu_adapt (
   end
 
   always_ff @(posedge clk_u1) begin
-    u1_background_step <= background_step;
+    u1_background_step[0] <= background_step[0];
+    u1_background_step[1] <= background_step[1];
+    u1_background_step[2] <= background_step[2];
+    u1_background_step[3] <= background_step[3];
     u1_brightness_step <= t2_brightness_gap >>> br_shift;
     u1_background_update <= open_count == 3'd0 && bg_shift != 4'd0;
     u1_brightness_update <= open_count == 3'd1 && br_shift != 4'd0;

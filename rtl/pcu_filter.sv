@@ -39,7 +39,8 @@ module pcu_filter (
   assign difference[1] = 14'(z) + 14'(c_off) - 14'(c_su);
 
   always_ff @(posedge clk_f1) begin
-    f1_difference <= difference;
+    f1_difference[0] <= difference[0];
+    f1_difference[1] <= difference[1];
   end
 
   // Jacobian logarithms
@@ -67,7 +68,8 @@ module pcu_filter (
   end
 
   always_ff @(posedge clk_f2) begin
-    f2_lse <= lse;
+    f2_lse[0] <= lse[0];
+    f2_lse[1] <= lse[1];
   end
 
   // New log-odds, saturated to 12 bits
