@@ -1,0 +1,59 @@
+# pcu_top on ASAP7, read by the ORFS Makefile through flow/flow.mk
+
+export PLATFORM = asap7
+export DESIGN_NAME = pcu_top
+export DESIGN_NICKNAME = pcu_top
+
+# Synthesis
+# pcu_lane comes from its Liberty view. Its own RTL is left out, because the
+# frontend would give the black box the module's local parameters; the rest
+# of the lane's RTL is read and dropped as unused.
+export VERILOG_FILES = $(filter-out %/pcu_lane.sv,$(sort $(wildcard $(PCU_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PCU_ROOT)/flow/constraints/pcu_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 919
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Modules above the platform's minimum size keep their hierarchy, so that
+# every path names the unit it runs through.
+export SYNTH_HIERARCHICAL = 1
+
+# Lane abstract, from the placed lane
+# The bank macros' Liberty is read too, because the lane's RTL among the
+# sources names them and the frontend rejects unknown modules.
+LANE_RESULTS = $(PCU_ROOT)/build/pcu_lane/results/asap7/pcu_lane/base
+export ADDITIONAL_LEFS = $(LANE_RESULTS)/pcu_lane.lef
+export ADDITIONAL_LIBS = $(LANE_RESULTS)/pcu_lane_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Repair corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_fast.lib
+
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# Floorplan
+# top_floorplan.py derives the die from the lane's size and writes the lane
+# and pin placement that FOOTPRINT_TCL sources.
+-include $(WORK_HOME)/top_floorplan.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PCU_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = $(PCU_ROOT)/flow/scripts/capture_place.tcl
+export PDN_TCL = $(PCU_ROOT)/flow/scripts/top_pdn.tcl
+
+# Routing layers
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/place_check.tcl
