@@ -52,8 +52,11 @@ every input but ``clk``  0.5 x period    0
 every output             0.5 x period    0
 =======================  ==============  ==============
 
-This is 459.5 ps in ``func`` and ``mbist`` and 5,000 ps in ``shift``. The
-budget only holds while both ends stay registered. A port that gains logic
+This is 459.5 ps in ``func`` and ``mbist`` and 5,000 ps in ``shift``. A few
+top registers stand far from some lanes: the MBIST scheduler drives
+``mbist_start`` from the spine centre, up to about 300 um from the outer
+lanes. Buffered, such a wire takes well under 200 ps, which the top's spare
+covers. The budget only holds while both ends stay registered. A port that gains logic
 between its pin and its register takes that logic out of the lane's half,
 and it shows as a failing input path in the lane's own timing.
 

@@ -56,7 +56,7 @@ lane-place: lane-floorplan
 
 # The top places the lane as a macro, from the placed lane's abstract.
 lane-abstract: lane-place
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
 	done
@@ -79,7 +79,7 @@ top-place: top-floorplan
 
 # Placed floorplans against the plan
 check-floorplan:
-	openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \
+	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \
 	  --odb $(LANE_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_lane/config.mk
-	openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_top \
+	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_top \
 	  --odb $(TOP_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_top/config.mk

@@ -76,6 +76,9 @@ def flow_settings(config, level):
 
 
 def load(args, settings):
+    source = args.odb or args.def_file
+    if not Path(source).is_file():
+        raise RuntimeError(f"no file {source}")
     db = odb.dbDatabase.create()
     if args.odb:
         if odb.read_db(db, args.odb) is None:
@@ -272,7 +275,7 @@ def check_top(report, block, settings):
             if [bbox[0] for bbox in row] != sorted(bbox[0] for bbox in row):
                 problems.append(f"{label} row out of order")
         if min(bbox[1] for bbox in north_row) < max(bbox[3] for bbox in south_row):
-            problems.append("lanes 0 to 3 not north of lanes 4 to 7")
+            problems.append(f"lanes 0 to {columns - 1} not north of lanes {columns} to {count - 1}")
     report.item("macros", not problems, "; ".join(problems) or
                 f"lanes 0 to {columns - 1} north R0, {columns} to {count - 1} south MX, in column order")
 
@@ -297,10 +300,14 @@ def check_top(report, block, settings):
     centre = (die[0] + die[2]) / 2
     central_channel = (centre - CHANNEL_LIMIT / 2, centre + CHANNEL_LIMIT / 2)
     spine = None
-    if count and not widths == []:
+    if widths:
         spine = (max(lanes[index][1][3] for index in range(columns, count)),
                  min(lanes[index][1][1] for index in range(columns)))
+    if not columns:
+        problems.append("no lanes to hold the pins against")
     for name, (bterm, shapes) in pins.items():
+        if not columns:
+            break
         if bterm.getSigType() != "SIGNAL":
             continue
         if not shapes:

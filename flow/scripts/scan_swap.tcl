@@ -16,6 +16,9 @@ foreach cell [all_registers -clock clk -edge_triggered -cells] {
         continue
     }
     set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        continue
+    }
     if {![regexp {^DFF([HL])QN(x\d)_(ASAP7_75t_\w+)$} $master -> edge drive suffix]} {
         dict incr kept $master
         continue
@@ -29,9 +32,16 @@ foreach cell [all_registers -clock clk -edge_triggered -cells] {
     set clock [[$inst findITerm CLK] getNet]
     set data [[$inst findITerm D] getNet]
     set output [[$inst findITerm QN] getNet]
+    set placement [list [$inst getOrient] [$inst getLocation] [$inst getPlacementStatus]]
     odb::dbInst_destroy $inst
 
     set scan [odb::dbInst_create $block $twin $name]
+    lassign $placement orient location status
+    if {$status ne "NONE"} {
+        $scan setOrient $orient
+        $scan setLocation {*}$location
+        $scan setPlacementStatus $status
+    }
     foreach {pin net} [list CLK $clock D $data QN $output SE $scan_enable] {
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net
