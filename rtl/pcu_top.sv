@@ -5,7 +5,7 @@
 // status counters. Idle control gates the lanes and our own logic when the
 // stream stops.
 module pcu_top #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -3,7 +3,7 @@
 
 module pcu_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int DATA_BITS = 24 * LANES;
   localparam int MAX_LINES = 32768;
   localparam int MAX_RECORDS = 32768;
@@ -201,6 +201,15 @@ module pcu_tb;
   event    play_started;
   longint  segment_first_cycle [string];
 
+  // Design assertions hold only once the first main reset has reached every
+  // register, so they stay off from a random start until then.
+  initial begin
+    $assertoff;
+    wait (main_resets > 0);
+    repeat (16) @(posedge clk);
+    $asserton;
+  end
+
   // Drives the segment's lines on consecutive cycles, until a main reset ends. The last line stays
   // on the pins, so that a following segment continues without a gap; stop_stream() ends the stream.
   task automatic play(string key);
@@ -260,7 +269,9 @@ module pcu_tb;
 
   // Pulse records at the pins
 
-  logic [63:0] received [LANES][$];
+  // Indexed by the record's 3-bit lane field, so it has all eight entries
+  // whatever LANES is.
+  logic [63:0] received [8][$];
   logic        held_valid = 1'b0;
   logic [63:0] held_data = '0;
 
@@ -920,7 +931,7 @@ module pcu_tb;
       begin
         play("quiet");
         play("busy");
-        for (int i = 0; i < 10; i++) play($sformatf("busy.%0d", i));
+        for (int i = 0; i + 1 < int'(value("busy.frames")); i++) play($sformatf("busy.%0d", i));
         play("restart");
       end
       begin

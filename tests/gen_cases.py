@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT))
 from model.pcu_model import (  # noqa: E402
     OP_CLEAR, OP_INIT, OP_PARAM, OP_REG, PcuModel, crc8)
 
-LANES = 8
+LANES = 6
 WELLS = 1024
 SLOTS = 1088
 FIRST_SPARE = 1024
@@ -208,8 +208,9 @@ class Case:
                 for lane in range(LANES):
                     data |= int(counts[lane, slot]) << (24 * lane)
             elif slot in packets:
-                lanes_6_7 = self.rng.getrandbits(48) << 144
-                data = lanes_6_7 | packets[slot]
+                data = packets[slot]
+                if LANES > 6:
+                    data |= self.rng.getrandbits(24 * (LANES - 6)) << 144
             else:
                 data = self.junk()
             lines.append((start and slot == 0, data))
@@ -279,7 +280,10 @@ class Case:
         folder = directory / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = f"// Made by tests/gen_cases.py for the {self.name} run, seed {self.seed}; do not edit"
-        stream = [header] + [f"{int(fs)}{data:048x}" for fs, data in self.lines]
+        for _, data in self.lines:
+            if data >> DATA_BITS:
+                raise ValueError(f"{self.name}: stream word wider than {DATA_BITS} bits")
+        stream = [header] + [f"{int(fs)}{data:0{DATA_BITS // 4}x}" for fs, data in self.lines]
         (folder / "stream.hex").write_text("\n".join(stream) + "\n")
         records = [header] + [f"{record:016x}" for record in self.records]
         (folder / "records.hex").write_text("\n".join(records) + "\n")
@@ -383,9 +387,9 @@ def config_run(quiet):
             sensor.unpin(lane, well)
             sensor.bound[lane, well] = -1
 
-    # Lanes 0 to 5 and lanes 6 and 7 are set up by separate masks.
-    setup = setup_frames(case, sensor, {0x3F: regs, 0xC0: regs},
-                         {0x3F: param_word([77] * 4, 1600), 0xC0: param_word([90] * 4, 1400)})
+    # Lanes 0 to 3 and lanes 4 and 5 are set up by separate masks.
+    setup = setup_frames(case, sensor, {0x0F: regs, 0x30: regs},
+                         {0x0F: param_word([77] * 4, 1600), 0x30: param_word([90] * 4, 1400)})
     case.play("setup", setup + load_frames(case, sensor, 2))
 
     # Wells with open pulses at the end of the last frame, for state clears
@@ -402,7 +406,7 @@ def config_run(quiet):
         1024: packet(OP_REG, 0xFF, REG_THRESH + 2, thresh_word(-2048, -2048)),
         1025: packet(OP_PARAM, 0x05, 0xC00 | 5, param_word([70] * 4, 1600, occ=0), reserved=rng.getrandbits(40)),
         1026: packet(OP_PARAM, 0x02, 17, param_word([40, 50, 60, 70], 2500, reserved=1)),
-        1027: packet(OP_PARAM, 0xC0, 33, param_word([120] * 4, 900, occ=0)),
+        1027: packet(OP_PARAM, 0x30, 33, param_word([120] * 4, 900, occ=0)),
         1028: packet(OP_CLEAR, 0x02, clear_1, rng.getrandbits(64)),
         1029: packet(OP_CLEAR, 0x20, 0x400 | clear_5, 0),
         1030: packet(OP_REG, 0xF0, 0xF00 | (REG_THRESH + 1), thresh_word(200, 0) | rng.getrandbits(40) << 24),
@@ -416,36 +420,36 @@ def config_run(quiet):
         1038: packet(9, 0x01, 11, 0),
         1039: packet(15, 0xFF, 11, 0),
         1040: 0,
-        1041: packet(OP_PARAM, 0x40, 164, param_word([50] * 4, 2000, occ=0)),
+        1041: packet(OP_PARAM, 0x10, 164, param_word([50] * 4, 2000, occ=0)),
         1060: packet(OP_REG, 0xFF, REG_THRESH + 2, thresh_2),
         1074: packet(OP_PARAM, 0x01, 900, param_word([64] * 4, 1800, occ=0)),
         1075: packet(OP_PARAM, 0xFF, 390, param_word([0] * 4, 0, occ=0)),
         1081: packet(OP_CLEAR, 0xFF, 520, 0),
         1087: packet(OP_PARAM, 0x10, 12, param_word([0] * 4, 0, occ=0)),
     }
-    mixed_wells = [(0, 5), (2, 5), (1, 17), (6, 33), (7, 33), (6, 164), (0, 900), (4, 12)]
+    mixed_wells = [(0, 5), (2, 5), (1, 17), (4, 33), (5, 33), (4, 164), (0, 900), (4, 12)]
     mixed_wells += [(lane, well) for lane in every for well in (130, 260, 390, 520)]
     light(mixed_wells)
     case.play("mixed", case.frame(sensor.frame(), mixed))
 
-    # Lane inits of lanes 3 and 6 with per-well writes around them; writes to those lanes after the
+    # Lane inits of lanes 3 and 5 with per-well writes around them; writes to those lanes after the
     # init are dropped, writes to the other lanes of the same packets are applied.
     inits = {
         1024: packet(OP_PARAM, 0x08, 20, param_word([30] * 4, 3000, occ=0)),
-        1030: packet(OP_INIT, 0x48, 0, param_word([100] * 4, 1200)),
+        1030: packet(OP_INIT, 0x28, 0, param_word([100] * 4, 1200)),
         1040: packet(OP_PARAM, 0x0C, 150, param_word([30] * 4, 3000, occ=0)),
-        1050: packet(OP_PARAM, 0xC0, 280, param_word([30] * 4, 3000, occ=0)),
+        1050: packet(OP_PARAM, 0x30, 280, param_word([30] * 4, 3000, occ=0)),
         1060: packet(OP_CLEAR, 0x08, 410, 0),
         1070: packet(OP_PARAM, 0x01, 24, param_word([30] * 4, 3000, occ=0)),
     }
     release(mixed_wells)
     light(mixed_wells, -1)
-    inits_wells = [(2, 150), (7, 280), (0, 24)]
-    swept_wells = [(3, 20), (3, 150), (6, 280), (3, 410)]
+    inits_wells = [(2, 150), (4, 280), (0, 24)]
+    swept_wells = [(3, 20), (3, 150), (5, 280), (3, 410)]
     light(inits_wells)
     case.play("inits", case.frame(sensor.frame(), inits))
 
-    # Sweep frame for lanes 3 and 6, cut short at slot 1045 with ten per-well writes queued. Eight
+    # Sweep frame for lanes 3 and 5, cut short at slot 1045 with ten per-well writes queued. Eight
     # go in during its drained cycles, the last two wait for those of the next frame.
     wells = [2, 100, 200, 300, 400, 500, 650, 800, 900, 1000]
     queued = {1024 + i: packet(OP_PARAM, 0xFF, well, param_word([60 + i] * 4, 1500 + 50 * i,
@@ -509,7 +513,8 @@ def frame_errors_run(quiet):
         lines = list(lines)
         for i, word in enumerate(packets):
             fs, _ = lines[first + i]
-            lines[first + i] = (fs, (rng.getrandbits(48) << 144) | word)
+            extra = rng.getrandbits(24 * (LANES - 6)) << 144 if LANES > 6 else 0
+            lines[first + i] = (fs, extra | word)
         return lines
 
     # A one-cycle glitch at slot 700; the real start follows at 1088
@@ -579,9 +584,7 @@ def idle_wake_run(quiet):
     wake = case.frame(sensor.frame())
     wake_frame = case.model.frame + 1
     for lane in range(LANES):
-        sensor.unpin(lane, 0)
-        sensor.bound[lane, 0] = -1
-        sensor.pinned[lane, 0] = True
+        sensor.pin(lane, 0, -1)
     case.play("wake", wake + load_frames(case, sensor, 1))
     case.gap("pause", 2500)
     case.take_status("pause", idle=0)
@@ -611,14 +614,17 @@ def mbist_run(quiet):
     case.take_records("first")
     case.take_status("first")
 
-    # Second run in mid-stream; dark frames around its start, so no pulse closes in a frame it cuts
+    # Second run in mid-stream. Dark frames lead up to its start, and the frame that it cuts must
+    # close no pulse, as the model drops that frame whole.
     case.play("quiet", load_frames(case, sensor, 2, dark=True))
-    dark = case.frame(sensor.frame(dark=True))
+    junk = {FIRST_SPARE + i: packet(OP_INIT, 0xFF, 0, param_word([0] * 4, 0), bad_crc=i % 2 == 0)
+            for i in range(4)}
+    junk[FIRST_SPARE + 4] = packet(11, 0xFF, 0, 0)
+    busy = case.frame(sensor.frame(dark=True), junk)
     probe = copy.deepcopy(case.model)
     before = [len(r) for r in probe.records]
-    probe.cycle(True, 0)
-    for fs, data in dark[1:]:
-        probe.cycle(fs, data)
+    for frame_start, data in busy:
+        probe.cycle(frame_start, data)
     if [len(r) for r in probe.records] != before:
         raise ValueError("mbist: a pulse closes in the frame that the second run cuts")
 
@@ -627,10 +633,7 @@ def mbist_run(quiet):
     case.value("busy.start_slot", 850)
     case.value("busy.frames", 11)
     case.model.mbist(cycles=850 + 10500)
-    junk = {FIRST_SPARE + i: packet(OP_INIT, 0xFF, 0, param_word([0] * 4, 0), bad_crc=i % 2 == 0)
-            for i in range(4)}
-    junk[FIRST_SPARE + 4] = packet(11, 0xFF, 0, 0)
-    case.play("busy", case.frame(sensor.frame(dark=True), junk))
+    case.play("busy", busy)
     for i in range(10):
         case.replay(f"busy.{i}", "busy")
     case.replay("restart", "first")
