@@ -3,7 +3,7 @@ Darlington-PCU interface
 
 This is what is seen at the ports of ``pcu_top`` and ``pcu_lane`` and at the
 registers behind them. Everything here is on the rising edge of ``clk`` unless
-stated otherwise. ``N`` is ``LANES`` (6 or 8).
+stated otherwise. ``N`` is ``LANES``, which is 6 in this design (8 is also legal).
 
 Top ports
 ---------
@@ -144,7 +144,8 @@ Pulse records
 
 ``rec_data``, ``rec_valid`` and ``rec_ready`` are a valid/ready interface: a record
 transfers at a rising edge where both are high. ``rec_valid`` never falls and
-``rec_data`` never changes before the transfer.
+``rec_data`` never changes before the transfer. ``rec_valid`` is low from the
+first clock edge after ``rst_n`` falls.
 
 =========  ============  ==================================================
 bits       field         meaning
