@@ -144,8 +144,8 @@ Pulse records
 
 ``rec_data``, ``rec_valid`` and ``rec_ready`` are a valid/ready interface: a record
 transfers at a rising edge where both are high. ``rec_valid`` never falls and
-``rec_data`` never changes before the transfer. ``rec_valid`` is low from the
-first clock edge after ``rst_n`` falls.
+``rec_data`` never changes before the transfer. ``rec_valid`` is low from at most the
+third clock edge after ``rst_n`` falls (its synchroniser has two stages).
 
 =========  ============  ==================================================
 bits       field         meaning
