@@ -77,7 +77,9 @@ module pcu_record_fifo (
       entry_write = 1'b0;
       entry_data = '0;
       for (int position = 0; position < 4; position++) begin
-        if (write_select[3'(index - position)]) begin
+        // The index is kept non-negative because the synthesis front end
+        // read a cast of a negative constant as unknown.
+        if (write_select[(index + 8 - position) % 8]) begin
           entry_write = entry_write | (3'(position) < taken);
           entry_data = entry_data | offer_record[position];
         end
