@@ -3,8 +3,9 @@
 // E1 forms three times the brightness, E2 multiplies the brightness by the 16
 // profile bytes, and E3 adds the background to form the 20 Poisson rates and takes
 // their logarithms and the rate sum of each model. F1 weights each logarithm by
-// its count and adds the rate term in carry-save form, and F2 resolves the five
-// scores and turns them into the dyes' ratios against the background.
+// its count and adds the rate term in carry-save form. F2 subtracts the
+// background score from each dye score while both are still in carry-save form,
+// so each ratio needs one carry-propagate adder before its shift and saturation.
 module pcu_emission (
   input  logic                    clk_e1,
   input  logic                    clk_e2,
@@ -158,17 +159,25 @@ module pcu_emission (
 
   // Carry-save scores
   //
-  // Each model sums 256 * k_b * lg_b plus 255 - 369 * LAM. The counts enter as
-  // three radix-4 digits per bin. 369 is taken as 512 - 128 - 16 + 1, so LAM
-  // enters as four shifted rows, two of them inverted. The total shifted right by
-  // 8 is the score with the rate term rounded down, as the score definition asks.
-  logic [4:0][26:0]  score_sum;
-  logic [4:0][26:0]  score_carry;
-  logic [4:0][26:0]  f1_sum;
-  logic [4:0][26:0]  f1_carry;
+  // The counts enter as three radix-4 digits per bin. The rate term is taken as
+  // (255 - 369 * LAM) / 256 rounded down, with 369 as 512 - 128 - 16 + 1, so LAM
+  // enters as four rows shifted by 1, -1, -4 and -8 bits, two of them inverted.
+  // The bits shifted out, the 255 and the +1 of both inversions depend on
+  // LAM[7:0] alone, so we add them apart into a carry of 2 to 4 that rides in the
+  // free low bits of one product row. The tree then holds the score itself.
+  logic [4:0][19:0]  score_sum;
+  logic [4:0][19:0]  score_carry;
+  logic [4:0][19:0]  f1_sum;
+  logic [4:0][19:0]  f1_carry;
 
   for (genvar model = 0; model < 5; model++) begin : g_score
-    logic [15:0][26:0] operands;
+    logic [9:0]        fraction_sum;
+    logic [2:0]        fraction_carry;
+    logic [15:0][19:0] operands;
+
+    // Carry out of the fractional bits
+    assign fraction_sum = 10'd511 + 10'({e3_total[model][0], 7'b0}) + 10'({e3_total[model][3:0], 4'b0}) - 10'(e3_total[model][7:0]);
+    assign fraction_carry = 3'(fraction_sum[9:8]) + 3'd1;
 
     for (genvar bin = 0; bin < 4; bin++) begin : g_product
       logic [11:0] log_triple;
@@ -177,7 +186,7 @@ module pcu_emission (
 
       for (genvar digit = 0; digit < 3; digit++) begin : g_digit
         logic [11:0] multiple;
-        logic [26:0] row;
+        logic [19:0] row;
 
         always_comb begin
           case (e3_counts[6*bin+2*digit +: 2])
@@ -188,26 +197,24 @@ module pcu_emission (
           endcase
         end
 
-        assign row = 27'(multiple) << (2 * digit + 8);
+        assign row = 20'(multiple) << (2 * digit);
 
-        // The rounding constant 255 and the +1 of both inverted rows ride in the
-        // free low bits of one product row.
-        if (bin == 0 && digit == 1) begin : g_constant
-          assign operands[4*digit+bin] = row | 27'd257;
+        if (bin == 0 && digit == 2) begin : g_constant
+          assign operands[4*digit+bin] = row | 20'(fraction_carry);
         end else begin : g_plain
           assign operands[4*digit+bin] = row;
         end
       end
     end
 
-    assign operands[12] = ~(27'(e3_total[model]) << 9);
-    assign operands[13] = 27'(e3_total[model]) << 7;
-    assign operands[14] = 27'(e3_total[model]) << 4;
-    assign operands[15] = ~27'(e3_total[model]);
+    assign operands[12] = ~(20'(e3_total[model]) << 1);
+    assign operands[13] = 20'(e3_total[model][16:1]);
+    assign operands[14] = 20'(e3_total[model][16:4]);
+    assign operands[15] = ~20'(e3_total[model][16:8]);
 
     pcu_csa_tree #(
       .OPERANDS (16),
-      .WIDTH    (27)
+      .WIDTH    (20)
     ) u_tree (
       .operands (operands),
       .sum      (score_sum[model]),
@@ -220,33 +227,66 @@ module pcu_emission (
     f1_carry <= score_carry;
   end
 
-  // Scores and log-likelihood ratios, saturated to 13 bits
-  logic [4:0][18:0] score;
+  // Ratio saturation
+  function automatic logic [12:0] saturate(logic [5:0] upper, logic [11:0] lower);
+    if (&upper || !(|upper)) begin
+      return {upper[0], lower};
+    end else if (upper[5]) begin
+      return 13'h1000;
+    end else begin
+      return 13'h0fff;
+    end
+  endfunction
+
+  // Score differences
+  //
+  // S_d - S_0 is taken from the vectors directly. A 4:2 compressor adds the
+  // inverted background vectors, and the +2 of the inversions fills bit 0 of both
+  // carry vectors. Scores fit in 19 bits, so 20 bits give the difference exactly.
+  // The adder is split at bit 14, and both outcomes of the upper six bits are
+  // saturated ahead of the carry into bit 14, which then only picks one ratio.
   logic [3:0][12:0] llr;
 
-  for (genvar model = 0; model < 5; model++) begin : g_resolve
-    logic [26:0] resolved;
+  for (genvar dye = 0; dye < 4; dye++) begin : g_difference
+    logic [19:0] first_sum;
+    logic [19:0] first_carry;
+    logic [19:0] second_sum;
+    logic [19:0] second_carry;
+    logic [19:0] addend;
+    logic [14:0] lower;
+    logic [5:0]  upper;
+    logic [6:0]  upper_next;
+    logic [12:0] ratio;
+    logic [12:0] ratio_next;
 
-    assign resolved = f1_sum[model] + f1_carry[model];
-    assign score[model] = resolved[26:8];
-  end
+    pcu_csa #(.WIDTH(20)) u_first (
+      .a     (f1_sum[dye+1]),
+      .b     (f1_carry[dye+1]),
+      .c     (~f1_sum[0]),
+      .sum   (first_sum),
+      .carry (first_carry)
+    );
 
-  for (genvar dye = 0; dye < 4; dye++) begin : g_llr
-    logic signed [19:0] difference;
-    logic signed [17:0] scaled;
+    pcu_csa #(.WIDTH(20)) u_second (
+      .a     (first_sum),
+      .b     ({first_carry[19:1], 1'b1}),
+      .c     (~f1_carry[0]),
+      .sum   (second_sum),
+      .carry (second_carry)
+    );
 
-    assign difference = 20'($signed(score[dye+1])) - 20'($signed(score[0]));
-    assign scaled = difference[19:2];
+    assign addend = {second_carry[19:1], 1'b1};
 
-    always_comb begin
-      if (scaled > 18'sd4095) begin
-        llr[dye] = 13'sd4095;
-      end else if (scaled < -18'sd4096) begin
-        llr[dye] = -13'sd4096;
-      end else begin
-        llr[dye] = scaled[12:0];
-      end
-    end
+    // Split adder
+    assign lower = 15'(second_sum[13:0]) + 15'(addend[13:0]);
+    assign upper = second_sum[19:14] + addend[19:14];
+    assign upper_next = {second_sum[19:14], 1'b1} + {addend[19:14], 1'b1};
+
+    // Saturation of both outcomes
+    assign ratio = saturate(upper, lower[13:2]);
+    assign ratio_next = saturate(upper_next[6:1], lower[13:2]);
+
+    assign llr[dye] = lower[14] ? ratio_next : ratio;
   end
 
   always_ff @(posedge clk_f2) begin
