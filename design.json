@@ -87,7 +87,8 @@
   "model": "model/pcu_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pcu_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -31,7 +31,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract
-.PHONY: top-synth top-floorplan top-place check-floorplan
+.PHONY: top-synth top-floorplan top-place check-floorplan ci-flow images
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
 # each timing report takes one mode. Shift has no report: OpenSTA passes no
@@ -83,3 +83,48 @@ check-floorplan:
 	  --odb $(LANE_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_lane/config.mk
 	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_top \
 	  --odb $(TOP_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_top/config.mk
+
+# Placement pictures for the documents
+IMAGE = timeout 600 xvfb-run -a openroad -no_init -exit $(PCU_ROOT)/flow/scripts/layout_image.tcl
+
+images:
+	mkdir -p $(PCU_ROOT)/runs/img
+	rm -f $(PCU_ROOT)/runs/img/pcu_lane_place.png $(PCU_ROOT)/runs/img/pcu_top_place.png
+	IMAGE_ODB=$(LANE_RESULTS)/3_place.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_lane_place.png IMAGE_WIDTH=700 $(IMAGE)
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_top_place.png IMAGE_WIDTH=1000 $(IMAGE)
+
+# CI flow
+# The lane runs through placement in its own folder. Global placement alone
+# leaves cells off their rows, so the supply check needs the legalised
+# database, and detailed placement costs only a few minutes more. The
+# place stage's own check (place_check.tcl) fails on an unconstrained
+# endpoint, an illegal macro or an unconnected supply. The top is only
+# synthesised, against views of this lane. The floorplan check comes last,
+# so that a floorplan or scan miss still lets every other step report.
+SIGNOFF ?= signoff
+CI_WORK = $(PCU_ROOT)/build/ci
+CI_LANE_WORK = $(CI_WORK)/pcu_lane
+CI_LANE_RESULTS = $(CI_LANE_WORK)/results/asap7/pcu_lane/base
+CI_LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_lane/config.mk WORK_HOME=$(CI_LANE_WORK)
+CI_TOP_WORK = $(CI_WORK)/pcu_top
+CI_TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(CI_TOP_WORK) \
+              LANE_RESULTS=$(CI_LANE_RESULTS)
+
+ci-flow: FLOW_CORES = 8
+ci-flow:
+	$(CI_LANE_ORFS) SIGNOFF_MODE=all synth
+	$(call check_sdc_names,$(CI_LANE_WORK)/logs/asap7/pcu_lane/base)
+	$(CI_LANE_ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_floorplan.py RUN_LOG_NAME_STEM=lane_floorplan
+	$(CI_LANE_ORFS) SIGNOFF_MODE=all floorplan
+	$(CI_LANE_ORFS) SIGNOFF_MODE=all place
+	cd $(PCU_ROOT) && $(SIGNOFF) run -j $(FLOW_CORES) signoff/pcu_lane.toml --early $(CI_LANE_RESULTS)/3_place.odb --out $(CI_WORK)/early_lane
+	for corner in slow typical fast; do \
+	  $(CI_LANE_ORFS) ABSTRACT_CORNER=$$corner SIGNOFF_MODE=func run \
+	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
+	done
+	$(CI_TOP_ORFS) SIGNOFF_MODE=all synth
+	$(call check_sdc_names,$(CI_TOP_WORK)/logs/asap7/pcu_top/base)
+	cd $(PCU_ROOT) && $(SIGNOFF) run -j $(FLOW_CORES) signoff/pcu_top.toml -D lane_views=$(CI_LANE_RESULTS) \
+	  --early $(CI_TOP_WORK)/results/asap7/pcu_top/base/1_2_yosys.v --out $(CI_WORK)/early_top
+	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \
+	  --odb $(CI_LANE_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_lane/config.mk --work-home $(CI_LANE_WORK)

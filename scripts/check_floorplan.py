@@ -58,11 +58,11 @@ class Report:
         print(f"N/A  {name}: {detail}")
 
 
-def flow_settings(config, level):
+def flow_settings(config, level, work_home):
     names = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
              "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "DIE_AREA", "CORE_AREA"]
     command = ["make", "--no-print-directory", "-C", os.environ["FLOW_HOME"], f"DESIGN_CONFIG={Path(config).resolve()}",
-               f"WORK_HOME={ROOT / 'build' / level}", f"PCU_ROOT={ROOT}"] + [f"print-{name}" for name in names]
+               f"WORK_HOME={work_home or ROOT / 'build' / level}", f"PCU_ROOT={ROOT}"] + [f"print-{name}" for name in names]
     result = subprocess.run(command, capture_output=True, text=True, timeout=120, check=True)
     settings = {}
     for line in result.stdout.splitlines():
@@ -255,6 +255,10 @@ def check_top(report, block, settings):
         if inst.getMaster().getName() == "pcu_lane" and match:
             lanes[int(match.group(1))] = (inst, bbox)
     report.note("utilisation", "a lane figure, judged on pcu_lane's own placed database")
+
+    # Outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.item("outline", close(width, 2 * height), f"die {width:.3f} x {height:.3f} um, planned 2:1")
 
     # Lanes
     problems = []
@@ -464,10 +468,11 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--config", required=True, help="the level's flow/*/config.mk")
+    parser.add_argument("--work-home", help="the run's WORK_HOME, if not build/LEVEL")
     args = parser.parse_args()
 
     report = Report()
-    settings = flow_settings(args.config, args.level)
+    settings = flow_settings(args.config, args.level, args.work_home)
     _, block = load(args, settings)
     if block.getName() != args.level:
         raise RuntimeError(f"the input holds {block.getName()}, not {args.level}")

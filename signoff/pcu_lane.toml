@@ -18,6 +18,23 @@ sdc = ["flow/constraints/pcu_lane.sdc"]
 name = "mbist"
 sdc = ["flow/constraints/pcu_lane.sdc"]
 
+# Partition budgets: the cycle is split evenly at every lane pin, in each mode
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4595]
+output_ns = [0.0, 0.4595]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

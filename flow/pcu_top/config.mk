@@ -21,10 +21,10 @@ export SYNTH_ARGS = -noabc
 # every path names the unit it runs through.
 export SYNTH_HIERARCHICAL = 1
 
-# Lane abstract, from the placed lane
+# Lane abstract, from the placed lane (CI names its own with LANE_RESULTS)
 # The bank macros' Liberty is read too, because the lane's RTL among the
 # sources names them and the frontend rejects unknown modules.
-LANE_RESULTS = $(PCU_ROOT)/build/pcu_lane/results/asap7/pcu_lane/base
+LANE_RESULTS ?= $(PCU_ROOT)/build/pcu_lane/results/asap7/pcu_lane/base
 export ADDITIONAL_LEFS = $(LANE_RESULTS)/pcu_lane.lef
 export ADDITIONAL_LIBS = $(LANE_RESULTS)/pcu_lane_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
