@@ -45,13 +45,37 @@ LANE_BANKS = [
 ]
 
 
+PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+
+
+def pending_rows(level):
+    """Open items of this script in signoff/pending, keyed check_floorplan/LEVEL/ITEM."""
+    rows = {}
+    prefix = f"check_floorplan/{level}/"
+    for line in PENDING.read_text().splitlines():
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith(prefix):
+            rows[fields[0][len(prefix):]] = fields[1] if len(fields) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = []
+        self.pending = pending
+        self.seen = set()
 
     def item(self, name, ok, detail):
+        key = name.replace(" ", "_")
+        self.seen.add(key)
+        if not ok and key in self.pending:
+            print(f"OPEN {name}: {detail} [open: {self.pending[key]}]")
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if not ok:
+            self.failed.append(name)
+        elif key in self.pending:
+            print(f"FAIL {name}: passes, so its row in signoff/pending must go")
             self.failed.append(name)
 
     def note(self, name, detail):
@@ -471,7 +495,7 @@ def main():
     parser.add_argument("--work-home", help="the run's WORK_HOME, if not build/LEVEL")
     args = parser.parse_args()
 
-    report = Report()
+    report = Report(pending_rows(args.level))
     settings = flow_settings(args.config, args.level, args.work_home)
     _, block = load(args, settings)
     if block.getName() != args.level:
@@ -483,6 +507,10 @@ def main():
     else:
         check_top(report, block, settings)
     check_scan(report, block, args.level)
+
+    for key in sorted(set(report.pending) - report.seen):
+        print(f"FAIL {key}: its row in signoff/pending names no item of this check")
+        report.failed.append(key)
 
     if report.failed:
         print(f"FLOORPLAN CHECK FAIL: {', '.join(report.failed)}")
