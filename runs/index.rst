@@ -16,6 +16,7 @@ first placement             124b4dc   pcu_lane   placement    -87.9       -3,440
 first placement             124b4dc   pcu_top    placement    +9.3        0         --        --     --
 six-lane placement          124b4dc+  pcu_lane   placement    -62.4       -5,166    --        --     16,650
 six-lane placement          124b4dc+  pcu_top    placement    -56.8       -311      --        --     --
+lane on restructured F2     7a5043a   pcu_lane   placement    -37.2       -2,772    --        --     16,453
 ==========================  ========  =========  ===========  ==========  ========  ========  =====  ===========
 
 Global routing overflow has not been measured yet, because no run has reached
@@ -25,3 +26,14 @@ Records:
 
 * ``2026-12-22-first-synthesis.rst``: cell counts and the choice of six lanes.
 * ``2026-12-22-placement.rst``: the six-lane floorplan, slew over the north lanes, and the CI flow's time.
+
+The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
+restructured F2 stage, where each ``S_d - S_0`` is resolved once from the
+carry-save vectors. Its worst paths moved back to E2 and E3::
+
+    u_datapath/e1_param[50] -> u_datapath/u_emission/e2_product[26]   -37.2 (VIOLATED)
+    u_datapath/e2_param[13] -> u_datapath/u_emission/e3_log[171]      -36.5 (VIOLATED)
+
+The lane is now within 5% of the period (-46 ps) at placement, at 51.0%
+utilisation. The brightness products and the logarithms are the next stages
+to shorten.

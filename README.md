@@ -20,10 +20,9 @@ routed yet. The table gives each target against the latest measured figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane WNS -62.4 ps, top WNS -56.8 ps at placement, estimated parasitics | six-lane placement, working tree of 124b4dc |
-| lane datapath after the F2 restructuring | 919 ps | lane WNS -14.3 ps in the datapath, -23.4 ps overall (`scan_en` to a port register) | CI flow run on the RTL of 0d08f2c |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane WNS -37.2 ps (TNS -2,772 ps), top WNS -56.8 ps, at placement with estimated parasitics | lane: `make lane-place` on 7a5043a; top: six-lane placement on 124b4dc |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | `signoff run --only bench`, top, 2905172 |
-| utilisation per lane | 52% | 51.6% | six-lane placement |
+| utilisation per lane | 52% | 51.0% | `make lane-place` on 7a5043a |
 | channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | six-lane placement |
 | outline | 2:1 | 673.92 x 336.96 um | six-lane placement |
 | SLVT share | at most 25% of cells | lane 21.7%, top 17.9% | first placement (eight lanes), 124b4dc |
@@ -53,7 +52,7 @@ Open (each stands in `signoff/pending` where a check measures it):
   needed. The survivors need better bench runs.
 * Timing at placement: the top's configuration decoder computes the CRC straight
   from capture registers spread along the north edge and misses by 56.8 ps; the
-  lane must be placed again on the restructured emission unit.
+  lane misses by 37.2 ps in its E2 and E3 stages, within 5% of the period.
 * Scan chains are not stitched, so the floorplan check reports them open.
 * Clock trees, routing, the power grid's IR drop, GDS, every layout and timing
   check of `signoff`, flat timing, idle power, the scan shift and four-state
