@@ -21,7 +21,7 @@ routed yet. The table gives each target against the latest measured figure.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane WNS -37.2 ps (TNS -2,772 ps), top WNS -56.8 ps, at placement with estimated parasitics | lane: `make lane-place` on 7a5043a; top: six-lane placement on 124b4dc |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | `signoff run --only bench`, top, 2905172 |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | `make ci` in a fresh clone of 7a5043a |
 | utilisation per lane | 52% | 51.0% | `make lane-place` on 7a5043a |
 | channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | six-lane placement |
 | outline | 2:1 | 673.92 x 336.96 um | six-lane placement |
@@ -87,8 +87,12 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's checks, the datapath unit test, `signoff run --only
-lock,design,bench` on both levels, and the lane's flow through placement with
-the floorplan check and `signoff run --early` on both levels. Other targets:
+lock,design,bench,mutants` on both levels, the lane's flow through detailed
+placement with the flow's own checks, `signoff run --early` on the placed lane
+and on the synthesised top, and the floorplan check. From a fresh clone of
+7a5043a it passed in 30 minutes on 15 cores, with mutants and the scan chains
+reported open as `signoff/pending` lists them; that is over the 20 minutes aimed
+at, mostly for the two mutant runs (about 5 and 11 minutes). Other targets:
 
 | target | does |
 |---|---|
