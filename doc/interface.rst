@@ -310,4 +310,4 @@ room for every record that can arrive after it lowers ``rec_ready``.
 
 Configuration operations reach a lane one cycle before the slot that carried
 them reaches its stream port; the top has already applied the drop rules above.
-The lane's budgets are derived in ``plan.rst``.
+The lane's port budgets are derived in ``budgets.rst``.
