@@ -30,8 +30,8 @@ TOP_WORK = $(PCU_ROOT)/build/pcu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract
-.PHONY: top-synth top-floorplan top-place check-floorplan ci-flow images
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final check-floorplan ci-flow images
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
 # each timing report takes one mode. Shift has no report: OpenSTA passes no
@@ -39,6 +39,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(
 # one reads as untimed there.
 
 # pcu_lane
+# The lane is the largest run, so it takes 8 threads.
+lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract: FLOW_CORES = 8
+
 lane-synth:
 	$(LANE_ORFS) SIGNOFF_MODE=all synth
 	$(call check_sdc_names,$(LANE_LOGS))
@@ -54,10 +57,19 @@ lane-place: lane-floorplan
 	    RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
 
-# The top places the lane as a macro, from the placed lane's abstract.
-lane-abstract: lane-place
+lane-cts: lane-place
+	$(LANE_ORFS) SIGNOFF_MODE=all cts
+
+lane-route: lane-cts
+	$(LANE_ORFS) SIGNOFF_MODE=all route
+
+lane-final: lane-route
+	$(LANE_ORFS) SIGNOFF_MODE=all finish
+
+# The top places the lane as a macro, from the routed lane's abstract.
+lane-abstract: lane-final
 	for corner in slow typical fast; do \
-	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
+	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
 	done
 
@@ -76,6 +88,17 @@ top-place: top-floorplan
 	  $(TOP_ORFS) SIGNOFF_MODE=$$mode run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_timing.tcl \
 	    RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
+
+# The tree hooks (top_cts_pre.tcl, top_cts_post.tcl) build the trunk,
+# balance it against the lane views and repair timing after the tree.
+top-cts: top-place
+	$(TOP_ORFS) SIGNOFF_MODE=all cts
+
+top-route: top-cts
+	$(TOP_ORFS) SIGNOFF_MODE=all route
+
+top-final: top-route
+	$(TOP_ORFS) SIGNOFF_MODE=all finish
 
 # Placed floorplans against the plan
 check-floorplan:
@@ -119,7 +142,7 @@ ci-flow:
 	$(CI_LANE_ORFS) SIGNOFF_MODE=all place
 	cd $(PCU_ROOT) && $(SIGNOFF) run -j $(FLOW_CORES) signoff/pcu_lane.toml --early $(CI_LANE_RESULTS)/3_place.odb --out $(CI_WORK)/early_lane
 	for corner in slow typical fast; do \
-	  $(CI_LANE_ORFS) ABSTRACT_CORNER=$$corner SIGNOFF_MODE=func run \
+	  $(CI_LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=place SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
 	done
 	$(CI_TOP_ORFS) SIGNOFF_MODE=all synth

@@ -22,6 +22,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # every scan flop and opens every clock gate.
 if {$mode ne "all"} {
     set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+    # The flow's combined mode would time scan_en at 919 ps into the entry
+    # gate, which is clocked near the root. scan_en changes only for shift,
+    # which the shift mode times at 10 ns, so its setup is left out here.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Collar select

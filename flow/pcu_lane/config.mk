@@ -42,6 +42,7 @@ export FOOTPRINT_TCL = $(WORK_HOME)/lane_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PCU_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(PCU_ROOT)/flow/scripts/lane_entry_place.tcl
 export PDN_TCL = $(PCU_ROOT)/flow/scripts/lane_pdn.tcl
 
 # Routing layers
@@ -51,3 +52,15 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/place_check.tcl
+
+# Clock tree
+# The hooks take the bank macros off the tree and give them a branch of
+# their own, then read the constraints again, because the port budgets
+# follow the built tree, and repair setup and hold themselves.
+export PRE_CTS_TCL = $(PCU_ROOT)/flow/scripts/lane_cts_pre.tcl
+export POST_CTS_TCL = $(PCU_ROOT)/flow/scripts/lane_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PCU_SDC_FILE = $(SDC_FILE)
+
+# Reports
+export SKIP_REPORT_METRICS = 1

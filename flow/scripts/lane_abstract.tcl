@@ -6,10 +6,24 @@ set corner $::env(ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The routed lane is read with its clock tree and extracted parasitics,
+# the placed one with ideal clocks and estimated wires.
+set routed [expr {$::env(ABSTRACT_STAGE) eq "final"}]
+if {$routed} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    set ::clock_tree_built 1
+} else {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name pcu_lane_$corner $::env(RESULTS_DIR)/pcu_lane_$corner.lib
 if {$corner eq "slow"} {
