@@ -411,78 +411,228 @@ def check_layers(report, block, settings, level, pins):
 
 
 SCAN_FLOP = re.compile(r"SDF[HL]x\d")
-PASS_THROUGH = re.compile(r"(BUF|INV|HB|DLL|DHL)")
+LOCKUP = re.compile(r"DLLx\d")
+BUFFER = re.compile(r"(BUF|HB)\w*x\d")
+INVERTER = re.compile(r"INVx\d")
+CLOCK_GATE = re.compile(r"ICGx\d")
+SYNCHRONISER_FIRST = re.compile(r"(^|[./])u_(reset_)?sync\w*[./]stage1\b")
+LOCKUP_REACH = 10.0
+HOP_LIMIT = 64
 
 
-def next_hop(net, stop_net, through_lanes):
-    """Where net leads along a chain, through buffers, inverters and lockup latches."""
+def scan_successors(net):
+    """Scan inputs, lane scan_in pins, lockup latches and ports that net reaches through buffers."""
+    found = []
     frontier = [net]
     seen = set()
-    for _ in range(8):
+    for _ in range(HOP_LIMIT):
         following = []
         for current in frontier:
             if current is None or current.getId() in seen:
                 continue
             seen.add(current.getId())
-            if current.getId() == stop_net.getId():
-                return "end", None
+            for bterm in current.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and re.fullmatch(r"scan_out\[\d+\]", bterm.getName()):
+                    found.append(("port", bterm))
             for iterm in current.getITerms():
                 if iterm.isOutputSignal():
                     continue
                 inst = iterm.getInst()
                 master = inst.getMaster()
                 pin = iterm.getMTerm().getName()
-                if SCAN_FLOP.match(master.getName()) and pin == "SI":
-                    return "flop", inst.findITerm("QN").getNet()
-                if through_lanes and master.isBlock() and re.fullmatch(r"scan_in\[\d+\]", pin):
-                    return "lane", inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
-                if PASS_THROUGH.match(master.getName()):
-                    outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
-                    if len(outputs) == 1:
-                        following.append(outputs[0].getNet())
+                if SCAN_FLOP.match(master.getName()):
+                    if pin == "SI":
+                        found.append(("flop", inst))
+                elif master.isBlock():
+                    if re.fullmatch(r"scan_in\[\d+\]", pin):
+                        found.append(("lane", iterm))
+                elif LOCKUP.match(master.getName()):
+                    if pin == "D":
+                        found.append(("lockup", inst))
+                elif BUFFER.match(master.getName()) or INVERTER.match(master.getName()):
+                    following += [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+        if not following:
+            return found
         frontier = following
-    return None, None
+    return found + [("deep", None)]
 
 
-def trace_chain(start_net, stop_net, through_lanes):
-    """Scan flops from start_net to stop_net, or None where the chain breaks."""
-    if start_net is None or stop_net is None:
-        return None
-    flops = 0
-    net = start_net
+def scan_drivers(net):
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    drivers += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    return drivers
+
+
+def trace_scan_chain(block, chain):
+    """Walk chain from scan_in[chain]. Returns its elements and the problems met."""
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    if scan_in is None or scan_out is None:
+        return [], [f"chain {chain} has no scan_in or scan_out port"]
+    elements = []
+    net = scan_in.getNet()
+    label = f"scan_in[{chain}]"
     visited = set()
-    while net is not None and net.getId() not in visited:
-        visited.add(net.getId())
-        hop, net = next_hop(net, stop_net, through_lanes)
-        if hop == "end":
-            return flops
-        if hop == "flop":
-            flops += 1
-    return None
+    while True:
+        if net is None:
+            return elements, [f"chain {chain} breaks after {label}: output unconnected"]
+        drivers = scan_drivers(net)
+        if len(drivers) != 1:
+            return elements, [f"chain {chain}: net after {label} has {len(drivers)} drivers"]
+        successors = scan_successors(net)
+        if not successors:
+            return elements, [f"chain {chain} breaks after {label}"]
+        if len(successors) > 1:
+            names = ", ".join(kind if item is None else item.getName() for kind, item in successors[:3])
+            return elements, [f"chain {chain} forks after {label} into {len(successors)} ({names})"]
+        kind, item = successors[0]
+        if kind == "deep":
+            return elements, [f"chain {chain}: more than {HOP_LIMIT} buffers after {label}"]
+        if kind == "port":
+            if item.getName() != scan_out.getName():
+                return elements, [f"chain {chain} ends at {item.getName()}, not at scan_out[{chain}]"]
+            return elements, []
+        if kind == "lane":
+            lane = item.getInst()
+            pin = item.getMTerm().getName()
+            if pin != f"scan_in[{chain}]":
+                return elements, [f"chain {chain} enters {lane.getName()} at {pin}"]
+            key = ("lane", lane.getId())
+            label = f"{lane.getName()}/scan_out[{chain}]"
+            output = lane.findITerm(f"scan_out[{chain}]")
+            net = output.getNet() if output is not None else None
+        else:
+            inst = item
+            key = (kind, inst.getId())
+            label = inst.getName()
+            output = inst.findITerm("QN" if kind == "flop" else "Q")
+            net = output.getNet()
+        if key in visited:
+            return elements, [f"chain {chain} loops at {label}"]
+        visited.add(key)
+        elements.append((kind, item.getInst() if kind == "lane" else item))
+
+
+def scan_enable_nets(block):
+    """Nets that scan_en reaches through buffers, without inversion."""
+    port = block.findBTerm("scan_en")
+    if port is None or port.getNet() is None:
+        return set()
+    nets = set()
+    frontier = [port.getNet()]
+    while frontier:
+        following = []
+        for net in frontier:
+            if net.getId() in nets:
+                continue
+            nets.add(net.getId())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isOutputSignal() and BUFFER.match(inst.getMaster().getName()):
+                    following += [term.getNet() for term in inst.getITerms()
+                                  if term.isOutputSignal() and term.getNet() is not None]
+        frontier = following
+    return nets
+
+
+def lane_order(block):
+    """Lanes as they stand along the spine: north row west to east, south row east to west."""
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) / 2
+    north, south = [], []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() and inst.getMaster().getName() == "pcu_lane":
+            bbox = inst.getBBox()
+            (north if (bbox.yMin() + bbox.yMax()) / 2 > middle else south).append((bbox.xMin(), inst))
+    return [inst for _, inst in sorted(north, key=lambda e: e[0])] + \
+           [inst for _, inst in sorted(south, key=lambda e: -e[0])]
+
+
+def lane_index(inst):
+    match = re.search(r"g_lane\\?\[(\d+)\\?\]", inst.getName())
+    return match.group(1) if match else inst.getName()
 
 
 def check_scan(report, block, level):
+    problems = []
     lengths = []
-    broken = []
+    on_chains = {}
+    lanes = lane_order(block) if level == "pcu_top" else []
     for chain in range(SCAN_CHAINS):
-        scan_in = block.findBTerm(f"scan_in[{chain}]")
-        scan_out = block.findBTerm(f"scan_out[{chain}]")
-        if scan_in is None or scan_out is None:
-            broken.append(f"chain {chain} has no ports")
+        elements, broken = trace_scan_chain(block, chain)
+        problems += broken
+        flops = [item for kind, item in elements if kind == "flop"]
+        for flop in flops:
+            on_chains[flop.getId()] = on_chains.get(flop.getId(), 0) + 1
+        if broken:
             continue
-        length = trace_chain(scan_in.getNet(), scan_out.getNet(), level == "pcu_top")
-        if not length:
-            broken.append(f"chain {chain}")
+        lengths.append(len(flops))
+        kinds = [kind for kind, _ in elements]
+
+        # Segment ends
+        # A segment ends where the chain leaves the level's own flops.
+        for position, (kind, item) in enumerate(elements):
+            following = kinds[position + 1] if position + 1 < len(kinds) else "port"
+            if kind == "flop" and following != "flop" and SYNCHRONISER_FIRST.search(item.getName()):
+                problems.append(f"chain {chain} ends a segment on synchroniser stage {item.getName()}")
+
+        if level == "pcu_lane":
+            latches = [position for position, kind in enumerate(kinds) if kind == "lockup"]
+            if latches != [len(kinds) - 1]:
+                problems.append(f"chain {chain} has lockup latches at {latches or 'no place'}, "
+                                f"expected one before scan_out[{chain}]")
+            elif flops:
+                latch = elements[-1][1]
+                clock = latch.findITerm("CLK").getNet()
+                if clock is None:
+                    problems.append(f"chain {chain}: lockup latch {latch.getName()} has no clock")
+                pin = block.findBTerm(f"scan_out[{chain}]").getBBox()
+                box = latch.getBBox()
+                distance = microns(block, abs((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2) +
+                                   abs((box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2))
+                if distance > LOCKUP_REACH:
+                    problems.append(f"chain {chain}: lockup latch {distance:.1f} um from scan_out[{chain}], "
+                                    f"limit {LOCKUP_REACH}")
         else:
-            lengths.append(length)
-    if len(broken) == SCAN_CHAINS:
-        report.item("scan chains", False, "not stitched")
+            if "lockup" in kinds:
+                problems.append(f"chain {chain} has a lockup latch in the top")
+            visited = [item for kind, item in elements if kind == "lane"]
+            if [inst.getId() for inst in visited] != [inst.getId() for inst in lanes]:
+                problems.append(f"chain {chain} runs through lanes {[inst.getName() for inst in visited]}, "
+                                f"expected {[inst.getName() for inst in lanes]}")
+            elif lanes and (kinds.index("lane") != len(flops) or kinds[-1] != "lane"):
+                problems.append(f"chain {chain} does not take all its top flops ahead of the lanes")
+
+    # Coverage
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    missing = [inst.getName() for inst in flops if inst.getId() not in on_chains]
+    if missing:
+        problems.append(f"{len(missing)} of {len(flops)} scan flops on no chain, e.g. {missing[0]}")
+    twice = [flop for flop, count in on_chains.items() if count > 1]
+    if twice:
+        problems.append(f"{len(twice)} scan flops on more than one chain")
+
+    # Scan enable
+    enable = scan_enable_nets(block)
+    gates = [inst for inst in block.getInsts() if CLOCK_GATE.match(inst.getMaster().getName())]
+    pins = [(inst, inst.findITerm("SE")) for inst in gates + flops]
+    pins += [(inst, inst.findITerm("scan_en")) for inst in lanes]
+    off = [inst.getName() for inst, pin in pins if pin is None or pin.getNet() is None or pin.getNet().getId() not in enable]
+    if off:
+        problems.append(f"{len(off)} test or scan enables not on scan_en, e.g. {off[0]}")
+
+    if len(lengths) > 1 and max(lengths) > (1 + SCAN_BALANCE) * min(lengths):
+        problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than {100 * SCAN_BALANCE:.0f}%")
+    if problems:
+        report.item("scan chains", False, "; ".join(problems[:12]) +
+                    (f" and {len(problems) - 12} more" if len(problems) > 12 else ""))
         return
-    problems = [f"{item} not stitched" for item in broken]
-    if lengths and max(lengths) > (1 + SCAN_BALANCE) * min(lengths):
-        problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than 10%")
-    report.item("scan chains", not problems, "; ".join(problems) or
-                f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+    where = "" if level == "pcu_lane" else f", then lanes {', '.join(lane_index(inst) for inst in lanes)}"
+    ending = "through a lockup latch at its pin" if level == "pcu_lane" else "from the last lane"
+    report.item("scan chains", True,
+                f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops{where}, each from scan_in[i] "
+                f"to scan_out[i] {ending}; {len(flops)} scan flops all on chains; {len(gates)} clock gates, "
+                f"every scan flop{' and lane' if lanes else ''} on scan_en")
 
 
 def main():

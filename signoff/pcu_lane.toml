@@ -27,11 +27,13 @@ output_ns = [0.0, 0.4595]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# In shift, scan_out leaves a lockup latch half a cycle after the edge, so
+# its budget is 4.5 ns inside and 5.5 ns for the next lane's scan_in.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -43,11 +45,23 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan_out pins, open while clk is low, so hold between levels does not rest on the clock trees' skew"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by our own odb script after synthesis"
+
+# The faulty macro model holds one cell of state bank 2 at 1 in every lane,
+# so March C- must report that bank in the mbist run.
+[[fault]]
+name = "stuck_state_cell"
+build = "cp tb/models/fakeram_256x128_faulty.v tb/models/fakeram_256x128.v"
+fails = "bench:run/test=mbist"
 
 [power]
 workload = "test=workload"

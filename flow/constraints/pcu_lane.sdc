@@ -117,7 +117,25 @@ set_output_delay {*}$outside -max $budget [get_ports {mbist_done mbist_fail*}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail*}]
 
 # scan
-set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+# Each chain leaves through a lockup latch that opens while clk is low, so
+# scan_out changes half a cycle after the edge and the next lane's scan_in
+# takes it at the following rising edge. In shift the half cycle is split
+# as 4.5 ns inside and 5.5 ns outside.
+set_input_delay {*}$outside -max $budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
+} else {
+    set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+    set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+}
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Outside shift the chains carry nothing that is read, and the lockup
+# latch cannot launch into a half-cycle budget, so scan_out keeps only its
+# hold check in func and mbist.
+if {$mode in {func mbist all}} {
+    set_false_path -setup -to [get_ports scan_out*]
+}

@@ -51,6 +51,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/place_check.tcl
 
 # Clock tree
