@@ -100,6 +100,18 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) SIGNOFF_MODE=all finish
 
+# Scan, from the chain maps that the stitcher leaves in each level's results
+.PHONY: scan-map scan-sim
+scan-map:
+	python3 $(PCU_ROOT)/scripts/scan_map.py --lane $(LANE_RESULTS)/scan_chains.json --top $(TOP_RESULTS)/scan_chains.json
+
+scan-sim:
+	timeout 4000 python3 $(PCU_ROOT)/scripts/scan_shift_sim.py --level pcu_lane --results $(LANE_RESULTS) \
+	  --netlist $(LANE_RESULTS)/6_final.v --work $(PCU_ROOT)/build/scan_sim/pcu_lane
+	timeout 5700 python3 $(PCU_ROOT)/scripts/scan_shift_sim.py --level pcu_top --results $(TOP_RESULTS) \
+	  --lane-results $(LANE_RESULTS) --netlist $(TOP_RESULTS)/6_final.v --lane-netlist $(LANE_RESULTS)/6_final.v \
+	  --work $(PCU_ROOT)/build/scan_sim/pcu_top --timeout 5400
+
 # Placed floorplans against the plan
 check-floorplan:
 	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \

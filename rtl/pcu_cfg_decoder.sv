@@ -9,6 +9,7 @@ module pcu_cfg_decoder #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic [143:0]        packet,
+  input  logic [47:0]         packet_syndrome,
   input  logic                spare_slot,
   input  logic                late_slot,
   output logic [LANES-1:0]    cfg_valid,
@@ -24,7 +25,7 @@ module pcu_cfg_decoder #(
   localparam logic [7:0] MARKER = 8'hA5;
   localparam logic [1:0] OP_LANE_INIT = 2'd3;
 
-  logic [7:0]       computed_crc;
+  logic [7:0]       syndrome;
   logic             marker_match;
   logic             crc_match;
   logic             op_known;
@@ -44,15 +45,17 @@ module pcu_cfg_decoder #(
   logic [LANES-1:0] lane_valid;
 
   // marker, CRC and operation
-  pcu_crc8 #(
-    .WIDTH (136)
-  ) u_crc (
-    .data (packet[143:8]),
-    .crc  (computed_crc)
-  );
+  // The capture stage gives the CRC syndrome of each lane's field, and the
+  // packet's syndrome is their XOR.
+  always_comb begin
+    syndrome = '0;
+    for (int field = 0; field < 6; field++) begin
+      syndrome = syndrome ^ packet_syndrome[8*field +: 8];
+    end
+  end
 
   assign marker_match = packet[143:136] == MARKER;
-  assign crc_match = computed_crc == packet[7:0];
+  assign crc_match = syndrome == 8'd0;
   assign op_known = (packet[135:132] != 4'd0) && (packet[135:132] <= 4'd4);
 
   always_ff @(posedge clk) begin

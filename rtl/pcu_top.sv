@@ -43,6 +43,7 @@ module pcu_top #(
   // stream and frames
   logic [24*LANES-1:0] capture_data;
   logic                capture_frame_start;
+  logic [47:0]         capture_syndrome;
   logic [24*LANES-1:0] lane_counts;
   logic [LANES-1:0]    lane_frame_start;
   logic                forward_enable;
@@ -113,6 +114,7 @@ module pcu_top #(
     .forward_enable      (forward_enable),
     .capture_data        (capture_data),
     .capture_frame_start (capture_frame_start),
+    .capture_syndrome    (capture_syndrome),
     .lane_counts         (lane_counts),
     .lane_frame_start    (lane_frame_start)
   );
@@ -136,19 +138,20 @@ module pcu_top #(
   pcu_cfg_decoder #(
     .LANES (LANES)
   ) u_cfg_decoder (
-    .clk           (clk_decoder),
-    .rst_n         (decoder_reset_n),
-    .packet        (capture_data[143:0]),
-    .spare_slot    (spare_slot),
-    .late_slot     (late_slot),
-    .cfg_valid     (cfg_valid),
-    .cfg_op        (cfg_op),
-    .cfg_addr      (cfg_addr),
-    .cfg_data      (cfg_data),
-    .crc_error     (crc_error),
-    .op_error      (op_error),
-    .dropped_write (dropped_write),
-    .pending       (config_pending)
+    .clk             (clk_decoder),
+    .rst_n           (decoder_reset_n),
+    .packet          (capture_data[143:0]),
+    .packet_syndrome (capture_syndrome),
+    .spare_slot      (spare_slot),
+    .late_slot       (late_slot),
+    .cfg_valid       (cfg_valid),
+    .cfg_op          (cfg_op),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .crc_error       (crc_error),
+    .op_error        (op_error),
+    .dropped_write   (dropped_write),
+    .pending         (config_pending)
   );
 
   // records

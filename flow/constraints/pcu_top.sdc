@@ -124,6 +124,15 @@ set_input_delay {*}$main -min 0 [get_ports rst_n]
 # scan
 set_input_delay {*}$main -max $other [get_ports {scan_en scan_in*}]
 set_input_delay {*}$main -min 0 [get_ports {scan_en scan_in*}]
+
+# The flow's combined mode times scan_en at 919 ps, which it never sees:
+# it is constant in func and mbist and switches only at 100 MHz in shift.
+# Its fan-out to every scan flop and clock gate keeps the shift period's
+# ten cycles here, so that repair works on the functional paths.
+if {$mode eq "all"} {
+    set_multicycle_path 10 -setup -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -from [get_ports scan_en]
+}
 set_output_delay {*}$main -max $other [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
 

@@ -38,6 +38,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_fast.lib
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# Wire estimates, M7 for vertical wires (top_rc.tcl)
+export LAYER_PARASITICS_FILE = $(PCU_ROOT)/flow/scripts/top_rc.tcl
+
 # Floorplan
 # top_floorplan.py derives the die from the lane's size and writes the lane
 # and pin placement that FOOTPRINT_TCL sources.
@@ -56,4 +59,24 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/place_check.tcl
+
+# Clock tree
+# The hooks build the trunk from the spine centre to the lanes and the
+# top's own branch, let the builder make the register trees, balance the
+# two by delay, then read the constraints again, because the port budgets
+# follow the built tree, and repair setup and hold themselves.
+export PRE_CTS_TCL = $(PCU_ROOT)/flow/scripts/top_cts_pre.tcl
+export POST_CTS_TCL = $(PCU_ROOT)/flow/scripts/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PCU_SDC_FILE = $(SDC_FILE)
+
+# Routing and finish
+# The lane's GDS is merged from the lane's own run once it exists; until
+# then the lane stays an abstract in the top's GDS.
+LANE_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)
+export ADDITIONAL_GDS = $(LANE_GDS)
+ifeq ($(LANE_GDS),)
+export GDS_ALLOW_EMPTY = fakeram.*|pcu_lane
+endif

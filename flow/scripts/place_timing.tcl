@@ -5,7 +5,11 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 set report $::env(REPORTS_DIR)/place_timing_$::env(SIGNOFF_MODE).rpt

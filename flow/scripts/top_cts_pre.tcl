@@ -1,0 +1,117 @@
+# Top clock trunk, before the tree is built
+
+# The root buffer stands at the spine centre. One branch (clk_lanes) runs
+# along the spine to a buffer under each column of lanes, which clocks the
+# north and the south lane there. The other (clk_top) carries the top's
+# own registers, whose tree the builder makes, and the two clock gates.
+# Both branches start with a head buffer, so that the tree can later be
+# balanced by delay in front of either head.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set column_master [$db findMaster BUFx6f_ASAP7_75t_L]
+
+proc trunk_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc trunk_buffer {block master name x y input output} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+
+# Lanes by column
+set north_edge {}
+set south_edge {}
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne $clk_net} {
+        error "top_cts_pre: [$inst getName]/clk is not on the clk net"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    dict lappend columns $pin_x $pin
+    if {[$inst getOrient] eq "R0"} {
+        lappend north_edge [[$inst getBBox] yMin]
+    } else {
+        lappend south_edge [[$inst getBBox] yMax]
+    }
+}
+if {[dict size $columns] * 2 != [llength $north_edge] + [llength $south_edge]} {
+    error "top_cts_pre: lane clock pins do not pair up in columns ([dict keys $columns])"
+}
+set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*}$south_edge]) / 2}]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# Root and heads
+set root_net [trunk_net $block clk_root]
+set lanes_net [trunk_net $block clk_lanes]
+set top_net [trunk_net $block clk_top]
+trunk_buffer $block $root_master clk_root_buffer $centre_x $spine_y $clk_net $root_net
+trunk_buffer $block $trunk_master clk_lanes_head $centre_x [expr {$spine_y + 1.08 * $micron}] $root_net $lanes_net
+trunk_buffer $block $trunk_master clk_top_head $centre_x [expr {$spine_y - 1.08 * $micron}] $root_net $top_net
+
+# Lane columns
+# A column more than 60 um from the centre gets a repeater halfway, which
+# keeps the clock slew at its lanes' pins low on the resistive spine.
+set index 0
+foreach pin_x [lsort -integer [dict keys $columns]] {
+    set input $lanes_net
+    if {abs($pin_x - $centre_x) > 60 * $micron} {
+        set input [trunk_net $block clk_lanes_repeated_$index]
+        trunk_buffer $block $trunk_master clk_lanes_repeater_$index [expr {($pin_x + $centre_x) / 2}] $spine_y $lanes_net $input
+    }
+    set column_net [trunk_net $block clk_lanes_column_$index]
+    trunk_buffer $block $column_master clk_lanes_column_$index $pin_x $spine_y $input $column_net
+    foreach pin [dict get $columns $pin_x] {
+        $pin disconnect
+        $pin connect $column_net
+    }
+    incr index
+}
+
+# Top registers and clock gates
+set tree_nets {}
+set registers_net [trunk_net $block clk_registers]
+trunk_buffer $block $trunk_master clk_registers_tap $centre_x [expr {$spine_y - 2.16 * $micron}] $top_net $registers_net
+set gates 0
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "clk_root_buffer"} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    $iterm disconnect
+    if {[string match ICG* $master]} {
+        $iterm connect $top_net
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        incr gates
+    } else {
+        $iterm connect $registers_net
+    }
+}
+lappend tree_nets [$registers_net getName]
+
+# Test access clock
+set tck_net [[$block findBTerm ta_tck] getNet]
+lappend tree_nets [$tck_net getName]
+
+# The builder makes trees on these nets only and leaves the trunk alone.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -clk_nets [join $tree_nets " "]]
+puts "top_cts_pre: trunk to [dict size $columns] lane columns, $gates clock gates, trees on $tree_nets"
