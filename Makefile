@@ -39,3 +39,4 @@ lock:
 	$(SIGNOFF) lock
 
 include flow/flow.mk
+include flow/checks.mk

@@ -145,7 +145,8 @@ Pulse records
 ``rec_data``, ``rec_valid`` and ``rec_ready`` are a valid/ready interface: a record
 transfers at a rising edge where both are high. ``rec_valid`` never falls and
 ``rec_data`` never changes before the transfer. ``rec_valid`` is low from at most the
-third clock edge after ``rst_n`` falls (its synchroniser has two stages).
+fourth clock edge after ``rst_n`` falls (two synchroniser stages, then the
+registered reset fan-out to the merge).
 
 =========  ============  ==================================================
 bits       field         meaning

@@ -1,0 +1,43 @@
+# Own sign-off checks, included by the project Makefile
+
+CHECK_LANE = build/pcu_lane/results/asap7/pcu_lane/base
+CHECK_TOP = build/pcu_top/results/asap7/pcu_top/base
+
+# The flow's final netlists and parasitics by default. PLACED=1 takes the
+# placed databases instead, with estimated parasitics and ideal clocks,
+# and those figures are no sign-off figures. Other inputs, such as the
+# netlist and SPEF that signoff writes, go in through the scripts' options.
+ifeq ($(PLACED),1)
+CHECK_LAYOUT = --lane $(CHECK_LANE)/3_place.odb --top $(CHECK_TOP)/3_place.odb --estimate --ideal-clocks
+CHECK_NETLISTS = --lane $(CHECK_LANE)/3_place.odb --top $(CHECK_TOP)/3_place.odb
+CHECK_DATABASES = $(CHECK_NETLISTS)
+else
+CHECK_LAYOUT = --lane $(CHECK_LANE)/6_final.v --top $(CHECK_TOP)/6_final.v \
+               --lane-spef $(CHECK_LANE)/6_final.spef --top-spef $(CHECK_TOP)/6_final.spef
+CHECK_NETLISTS = --lane $(CHECK_LANE)/6_final.v --top $(CHECK_TOP)/6_final.v
+CHECK_DATABASES = --lane $(CHECK_LANE)/6_final.odb --top $(CHECK_TOP)/6_final.odb
+endif
+
+CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	status=0; \
+	for check in slvt-share reset-xcheck flat-timing idle-power; do \
+	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check PLACED=$(PLACED) || status=1; \
+	done; \
+	exit $$status
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(CHECK_LAYOUT)
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(CHECK_DATABASES)
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(CHECK_LAYOUT)
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py $(CHECK_NETLISTS)

@@ -1,0 +1,148 @@
+# Flat timing of the top with every lane copy as its netlist, one mode and one corner
+
+# Internal times are in seconds, and a check without paths reads as INF.
+proc in_ps {value} {
+    if {abs($value) > 1e-3} {
+        return none
+    }
+    return [sta::format_time $value 1]
+}
+
+# Path properties are in the session's unit, ps.
+proc worst {paths} {
+    if {![llength $paths]} {
+        return none
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Design
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pcu_top
+
+set lanes [get_cells -filter "ref_name == pcu_lane" *]
+if {![llength $lanes]} {
+    error "flat_timing: the top holds no pcu_lane instance"
+}
+
+# Parasitics
+# Every copy reads the one lane SPEF under its own instance path.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+    read_spef -path [string map {[ \\[ ] \\]} [get_full_name $lane]] $::env(FLAT_LANE_SPEF)
+}
+
+# An input port that drives nothing has no parasitics to read (a scan
+# input before the chains are stitched), so it is counted apart.
+sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set unannotated 0
+set floating {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [llength [get_fanout -from $port -flat -pin_levels 1]] <= 1} {
+        lappend floating $name
+    } else {
+        incr unannotated
+    }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    error "flat_timing: no count in report_parasitic_annotation"
+}
+
+# Constraints
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# The bank macros have only a typical view, so they get 10%, as in the
+# lane's own constraints.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every register behind a gate untimed in shift. The shift case is
+# therefore moved from scan_en to the scan flops' SE pins, and the gates'
+# SE pins are timed from scan_en.
+set scan_flops 0
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set flop_pins [get_pins -hierarchical */SE -filter "is_register_clock == 0"]
+    foreach pin $flop_pins {
+        if {[string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set_case_analysis 1 $pin
+            incr scan_flops
+        }
+    }
+}
+
+# Slack
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+
+set setup_wns [in_ps [sta::worst_slack_cmd max]]
+set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+set hold_wns [in_ps [sta::worst_slack_cmd min]]
+set hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]
+
+# Lane boundary
+set boundary {}
+foreach pin [get_pins -of_objects $lanes] {
+    if {![string match */clk [get_full_name $pin]]} {
+        lappend boundary $pin
+    }
+}
+puts "\nWorst paths across the lane boundary, setup"
+report_checks -path_delay max -through $boundary -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -through $boundary -group_path_count 1 -digits 1
+puts "\nWorst paths across the lane boundary, hold"
+report_checks -path_delay min -through $boundary -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -through $boundary -group_path_count 1 -digits 1
+set crossing_setup [worst [find_timing_paths -path_delay max -through $boundary -group_path_count 1 -sort_by_slack]]
+set crossing_hold [worst [find_timing_paths -path_delay min -through $boundary -group_path_count 1 -sort_by_slack]]
+
+# Lane entry gates
+set enables {}
+foreach lane $lanes {
+    set pin [get_pins -quiet "[get_full_name $lane]/u_entry_gate.u_icg/ENA"]
+    if {![llength $pin]} {
+        error "flat_timing: [get_full_name $lane] has no entry gate u_entry_gate.u_icg"
+    }
+    lappend enables $pin
+}
+puts "\nLane entry gates, enable paths"
+report_checks -path_delay max -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -to $enables -group_path_count 1 -digits 1
+report_checks -path_delay min -to $enables -group_path_count [llength $enables] -endpoint_path_count 1 -format end -digits 1
+set gate_setup [worst [find_timing_paths -path_delay max -to $enables -group_path_count 1 -sort_by_slack]]
+set gate_hold [worst [find_timing_paths -path_delay min -to $enables -group_path_count 1 -sort_by_slack]]
+
+# Results
+set results [open $::env(FLAT_RESULTS) w]
+puts $results "lanes [llength $lanes]"
+puts $results "unannotated $unannotated"
+puts $results "floating [llength $floating] [lrange $floating 0 3]"
+puts $results "scan_flops $scan_flops"
+puts $results "setup_wns $setup_wns"
+puts $results "setup_tns $setup_tns"
+puts $results "hold_wns $hold_wns"
+puts $results "hold_tns $hold_tns"
+puts $results "crossing_setup $crossing_setup"
+puts $results "crossing_hold $crossing_hold"
+puts $results "gate_setup $gate_setup"
+puts $results "gate_hold $gate_hold"
+puts $results "done"
+close $results
