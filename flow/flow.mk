@@ -30,7 +30,7 @@ TOP_WORK = $(PCU_ROOT)/build/pcu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final check-floorplan ci-flow images
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
@@ -40,7 +40,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(
 
 # pcu_lane
 # The lane is the largest run, so it takes 8 threads.
-lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract: FLOW_CORES = 8
+lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract: FLOW_CORES = 8
 
 lane-synth:
 	$(LANE_ORFS) SIGNOFF_MODE=all synth
@@ -66,8 +66,17 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(LANE_ORFS) SIGNOFF_MODE=all finish
 
+# ECO on the routed lane, timed with sign-off's own extraction: port
+# buffers, the enable register's clock, the last setup and hold misses.
+# The final report and GDS are then made again from its database.
+lane-eco: lane-final
+	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_lane.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_lane
+	$(LANE_ORFS) SIGNOFF_MODE=all PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_lane/parasitics run \
+	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(LANE_ORFS) SIGNOFF_MODE=all do-6_report do-gds
+
 # The top places the lane as a macro, from the routed lane's abstract.
-lane-abstract: lane-final
+lane-abstract: lane-eco
 	for corner in slow typical fast; do \
 	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=final SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \

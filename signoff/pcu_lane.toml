@@ -46,6 +46,11 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 [[allow]]
+what = "unread_input"
+names = ["cfg_addr[10]", "cfg_addr[11]"]
+reason = "the port carries the packet's whole 12-bit address field; wells use bits 9:0 and registers bits 7:0, so bits 11:10 are reserved and ignored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the scan_out pins, open while clk is low, so hold between levels does not rest on the clock trees' skew"

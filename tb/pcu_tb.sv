@@ -270,22 +270,28 @@ module pcu_tb;
   // Pulse records at the pins
 
   // Indexed by the record's 3-bit lane field, so it has all eight entries
-  // whatever LANES is.
+  // whatever LANES is. Beside each record goes the number of transfers before it.
   logic [63:0] received [8][$];
+  longint      received_order [8][$];
+  longint      transfer_cycles [$];
   logic        held_valid = 1'b0;
   logic [63:0] held_data = '0;
 
-  // Every clk flop resets synchronously, so the check starts at the second rising edge with rst_n low,
-  // once the reset has acted.
+  // rec_valid is low from the fourth rising edge with rst_n low (two synchroniser stages, the
+  // registered fan-out, then the output register), so the check starts at the fifth.
   logic reset_seen = 1'b0;
+  int   reset_edges = 0;
 
   always @(posedge clk) begin
     reset_seen <= !rst_n;
-    if (!rst_n && reset_seen && rec_valid === 1'b1) error("rec_valid is high while rst_n is low");
+    reset_edges <= rst_n ? 0 : (reset_edges < 4 ? reset_edges + 1 : 4);
+    if (!rst_n && reset_edges >= 4 && rec_valid === 1'b1) error("rec_valid is high while rst_n is low");
     if (rst_n && held_valid && (rec_valid !== 1'b1 || rec_data !== held_data))
       error($sformatf("rec_valid fell or rec_data changed before its transfer (held %h)", held_data));
     if ((rst_n || !reset_seen) && rec_valid === 1'b1 && rec_ready) begin
       received[rec_data[63:61]].push_back(rec_data);
+      received_order[rec_data[63:61]].push_back(transfer_cycles.size());
+      transfer_cycles.push_back(cycle);
     end
     held_valid <= rst_n && rec_valid === 1'b1 && !rec_ready;
     held_data <= rec_data;
@@ -300,7 +306,10 @@ module pcu_tb;
   endfunction
 
   task automatic clear_received();
-    for (int lane = 0; lane < LANES; lane++) received[lane].delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      received[lane].delete();
+      received_order[lane].delete();
+    end
   endtask
 
   // Waits until rec_valid has stayed low for a while.
@@ -447,6 +456,43 @@ module pcu_tb;
     tap_scan(1'b0, 32, '0, data);
     if (data[31:0] !== IDCODE_VALUE)
       error($sformatf("%s: IDCODE reads %h, not %h", context_name, data[31:0], IDCODE_VALUE));
+  endtask
+
+  // An IR scan that leaves Capture-IR straight for Exit1-IR and passes Pause-IR and Exit2-IR twice,
+  // then a DR scan that leaves Capture-DR for Exit1-DR and goes back to Shift-DR through Pause-DR.
+  // BYPASS is selected first, so the IDCODE read shows that the paused scan loaded its code.
+  task automatic check_pause_paths();
+    logic [31:0] data;
+    logic        tdo;
+
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) tap_step(i == 3, IR_IDCODE[i], tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, tdo);
+      data[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (data !== IDCODE_VALUE) error($sformatf("IDCODE through the Pause states reads %h, not %h", data, IDCODE_VALUE));
   endtask
 
   // The release holds TMS high for exactly the two TCK edges that the synchroniser keeps the TAP in
@@ -620,6 +666,28 @@ module pcu_tb;
     for (int lane = 0; lane < LANES; lane++) drops[lane] = data[16*lane +: 16];
   endtask
 
+  // A main reset clears the counters and the snapshot with them, so a data scan whose Capture-DR
+  // falls while rst_n is low reads zero.
+  task automatic check_snapshot_in_reset(input logic [3:0] code, input int width);
+    logic [127:0] data;
+    longint       captured;
+
+    tap_instruction(code);
+    fork
+      main_reset(400);
+      begin
+        repeat (60) @(posedge clk);
+        tap_scan(1'b0, width, '0, data);
+        captured = capture_dr_cycle;
+      end
+    join
+    if (captured + 50 > main_release_cycle)
+      fatal($sformatf("the %b scan captured %0d cycles before the main reset ended, too late", code,
+                      main_release_cycle - captured));
+    // tap_scan leaves the bits above the width at zero.
+    if (data != '0) error($sformatf("instruction %b read %h while rst_n was low, not zero", code, data));
+  endtask
+
   task automatic check_no_drops(string key);
     logic [15:0] drops [LANES];
 
@@ -650,12 +718,12 @@ module pcu_tb;
 
   function automatic string failing_macros(logic [63:0] fails);
     string text;
+    string group;
 
     text = "";
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (fails[bit_index])
-        text = {text, $sformatf(" lane %0d %s bank %0d;", bit_index / 8, bit_index % 8 < 4 ? "state" : "parameter",
-                                bit_index % 4)};
+      group = bit_index % 8 < 4 ? "state" : "parameter";
+      if (fails[bit_index]) text = {text, $sformatf(" lane %0d %s bank %0d;", bit_index / 8, group, bit_index % 4)};
     end
     return text;
   endfunction
@@ -781,6 +849,51 @@ module pcu_tb;
     end
   endtask
 
+  // A lane with a record waiting gets one in every eight transfers. A record waits from 64 cycles
+  // after its well's slot at the pins, or from its lane's previous transfer; the limit of 11 adds
+  // the records already in the group and output registers to the seven. Frame numbers are taken
+  // from the frame starts at the pins, so the run must have one reset and no frame error.
+  localparam int FAIR_START_CYCLES = 64;
+  localparam int FAIR_MAX_OTHERS = 11;
+
+  task automatic check_fairness(string key);
+    longint ready_from;
+    longint first_after;
+    longint closing;
+    longint others;
+    longint worst;
+    int     worst_lane;
+
+    worst = 0;
+    worst_lane = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < received[lane].size(); i++) begin
+        if (received[lane][i][0]) continue;
+        closing = longint'(received[lane][i][48:25]) + longint'(received[lane][i][24:9]);
+        if (closing >= frame_start_cycles.size()) begin
+          error($sformatf("%s: lane %0d record %0d closes in frame %0d, but only %0d frames started", key, lane,
+                          i, closing, frame_start_cycles.size()));
+          continue;
+        end
+        ready_from = frame_start_cycles[closing] + longint'(received[lane][i][60:51]) + FAIR_START_CYCLES;
+        if (i > 0 && transfer_cycles[received_order[lane][i-1]] > ready_from)
+          ready_from = transfer_cycles[received_order[lane][i-1]];
+        first_after = received_order[lane][i];
+        while (first_after > 0 && transfer_cycles[first_after-1] > ready_from) first_after--;
+        others = received_order[lane][i] - first_after;
+        if (others > worst) begin
+          worst = others;
+          worst_lane = lane;
+        end
+        if (others > FAIR_MAX_OTHERS)
+          error($sformatf("%s: lane %0d waited %0d transfers of other lanes for %s", key, lane, others,
+                          describe(received[lane][i])));
+      end
+    end
+    note($sformatf("%s: at most %0d transfers of other lanes while a record waited (lane %0d)", key, worst,
+                   worst_lane));
+  endtask
+
   task automatic run_backpressure();
     status_t     status;
     int          got [LANES];
@@ -811,6 +924,7 @@ module pcu_tb;
     rec_ready = 1'b1;
     wait_drain();
 
+    check_fairness("load");
     check_records("load", SUBSEQUENCE, got);
     read_drops(drops);
     dropped_total = 0;
@@ -977,6 +1091,7 @@ module pcu_tb;
     end
     tap_read(IR_IDCODE, 32, data);
     if (data[31:0] !== IDCODE_VALUE) error($sformatf("IDCODE instruction reads %h, not %h", data[31:0], IDCODE_VALUE));
+    check_pause_paths();
 
     // One run first, so that the request crossing has toggled before the resets below
     mbist_start(refused);
@@ -1037,11 +1152,15 @@ module pcu_tb;
     check_status("third_window", status, 1);
     mbist_result(result);
     check_mbist_clear("after both resets", result);
+    play("bare");
     play("fourth");
     idle_cycles(value("gap.fourth_drain"));
     wait_drain();
     check_records("fourth", EXACT, got);
     check_status("fourth", status);
+
+    check_snapshot_in_reset(IR_STATUS, 100);
+    check_snapshot_in_reset(IR_DROPS, 128);
   endtask
 
   // Setup and traffic soon after a reset: a stray MBIST run would stop them.
@@ -1112,6 +1231,9 @@ module pcu_tb;
           error($sformatf("start in reset: MBIST_RESULT reads %h, not refused with the last result kept", result));
       end
     join
+    mbist_result(result);
+    if (!result[REFUSED] || !result[DONE])
+      error($sformatf("after the refused start: MBIST_RESULT reads %h, refused and done must stay set", result));
 
     // A start whose update falls in the first TCK cycle after a main reset: refused or run, never both
     tap_instruction(IR_MBIST_START);

@@ -12,7 +12,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.pcu_model import (  # noqa: E402
-    OP_CLEAR, OP_INIT, OP_PARAM, OP_REG, PcuModel, crc8)
+    OP_CLEAR, OP_INIT, OP_PARAM, OP_REG, PcuModel, crc8, filter, llr, rates, scores, split_counts, unpack_param,
+    unpack_state)
 
 LANES = 6
 WELLS = 1024
@@ -319,6 +320,117 @@ def load_frames(case, sensor, frames, dark=False):
     return lines
 
 
+def random_frames(case, sensor, probe, frames):
+    """A lane init that leaves every well empty, then 32 wells of every lane with random parameters
+    and counts, under register packets with random reserved bits. The wells lie 32 slots apart, so even four records from each of them at once cannot
+    crowd a lane FIFO. Each frame's thresholds and confidence level are set, through a copy of the
+    model, at or one above the new z of one of these wells, so that an error of one step in the
+    datapath changes a decision. A last frame closes every pulse."""
+    rng = case.rng
+    wells = np.arange(16, WELLS, 32)
+    lines = []
+
+    def draw_counts():
+        counts = sensor.frame()
+        counts[:, wells] = [[sum(rng.randint(0, 63) << (6 * b) for b in range(4)) for _ in wells]
+                            for _ in range(LANES)]
+        return counts
+
+    def register(lanes, address, data):
+        return packet(OP_REG, lanes, address, data, reserved=rng.getrandbits(40))
+
+    def common(prof, trans):
+        return ([register(0xFF, REG_PROF + d, prof_word(prof[d])) for d in range(4)]
+                + [register(0xFF, REG_TRANS + d, trans_word(*trans[d])) for d in range(4)])
+
+    def draw_common():
+        prof = [[rng.randint(0, 255) for _ in range(4)] for _ in range(4)]
+        trans = [[rng.randint(-400, 0) for _ in range(4)] for _ in range(4)]
+        return prof, trans
+
+    def at(values, candidates, favoured):
+        """One of the candidates' z, or that plus one, from the favoured ones where there are any;
+        a random value if there is no candidate."""
+        if not candidates:
+            return rng.randint(-700, 700)
+        chosen = [i for i in candidates if i in favoured] or candidates
+        return min(int(values[rng.choice(chosen)]) + rng.randint(0, 1), 2047)
+
+    def targeted(prof, trans, counts):
+        """Registers of the next frame, from the probe's words after this frame's wells."""
+        packets = []
+        for lane in range(LANES):
+            z_next = [[] for _ in range(4)]
+            is_open = [[] for _ in range(4)]
+            corrected = [set() for _ in range(4)]
+            for i, well in enumerate(wells):
+                dyes = unpack_state(probe.state[lane][int(well)])
+                bg, br, _, _ = unpack_param(probe.param[lane][int(well)])
+                ratios = llr(scores(split_counts(int(counts[lane, well])), rates(bg, br, prof)))
+                for d in range(4):
+                    z = dyes[d][0]
+                    c_sb, c_on, c_off, c_su = trans[d]
+                    z_next[d].append(filter(z, ratios[d], trans[d]))
+                    is_open[d].append(dyes[d][1])
+                    # Favour wells whose new z takes a Jacobian correction from the table.
+                    if abs(z + c_sb - c_on) < 128 or abs(z + c_off - c_su) < 128:
+                        corrected[d].add(i)
+            pairs = []
+            for d in range(4):
+                closed = [i for i in range(len(wells)) if not is_open[d][i]]
+                opened = [i for i in range(len(wells)) if is_open[d][i]]
+                pairs += [(d, i) for i in opened]
+                packets.append(register(1 << lane, REG_THRESH + d,
+                                        thresh_word(at(z_next[d], closed, corrected[d]),
+                                                    at(z_next[d], opened, corrected[d]))))
+            if pairs:
+                d, i = rng.choice(pairs)
+                level = min(z_next[d][i] + rng.randint(0, 1), 2047)
+            else:
+                level = rng.randint(-800, 800)
+            packets.append(register(1 << lane, REG_ADAPT, adapt_word(level, rng.randint(0, 6), rng.randint(0, 6))))
+        return packets
+
+    def begin(counts, packets):
+        """Lines of one frame with these packets; the probe takes its well slots."""
+        frame = case.frame(counts)
+        for i, word in enumerate(packets):
+            frame[FIRST_SPARE + i] = (False, word)
+        for frame_start, data in frame[:WELLS]:
+            probe.cycle(frame_start, data)
+        return frame
+
+    def end(frame, packets=()):
+        for i, word in enumerate(packets):
+            frame[FIRST_SPARE + i] = (False, word)
+        for frame_start, data in frame[WELLS:]:
+            probe.cycle(frame_start, data)
+        lines.extend(frame)
+
+    # Init frame, then the sweep frame with the parameter writes
+    prof, trans = draw_common()
+    end(begin(draw_counts(), [packet(OP_INIT, 0xFF, 0, param_word([0] * 4, 0, occ=0))] + common(prof, trans)))
+    params = [packet(OP_PARAM, 0xFF, int(well), param_word([rng.randint(0, 4095) for _ in range(4)],
+                                                            rng.randint(0, 16383)))
+              for well in wells]
+    end(begin(draw_counts(), params))
+
+    counts = draw_counts()
+    for index in range(frames):
+        frame = begin(counts, [])
+        counts = draw_counts()
+        if index + 1 < frames:
+            prof, trans = draw_common()
+            end(frame, common(prof, trans) + targeted(prof, trans, counts))
+        else:
+            # Every pulse closes: with these constants and no counts z falls to about -2048.
+            counts[:, wells] = 0
+            end(frame, common([[0] * 4] * 4, [[-2048, -2048, 0, 0]] * 4)
+                + [packet(OP_REG, 0xFF, REG_THRESH + d, thresh_word(2047, 2047)) for d in range(4)])
+    end(begin(counts, []))
+    return lines
+
+
 def worst_fifo(records, limit):
     """Deepest lane FIFO under an ideal round-robin merge that takes one record per cycle, frame by
     frame, and the wells that crowd a lane past the limit."""
@@ -473,6 +585,30 @@ def config_run(quiet):
     after += case.frame(sensor.frame())
     release(swept_wells)
     after += case.frame(sensor.frame())
+
+    # Twenty per-well writes to every lane in one frame, so each write queue wraps. The wells hold
+    # open pulses in all four banks: a state clear restarts its pulse and a parameter write with
+    # occupancy 0 keeps its pulse from closing, so a lost or misplaced write changes the records.
+    burst_wells = [37 + 49 * i for i in range(20)]
+    burst = {}
+    for i, well in enumerate(burst_wells):
+        if (i // 4) % 2 == 0:
+            burst[FIRST_SPARE + i] = packet(OP_CLEAR, 0xFF, well, rng.getrandbits(64))
+        else:
+            data = param_word([rng.randrange(4096) for _ in range(4)], rng.randrange(16384), occ=0)
+            burst[FIRST_SPARE + i] = packet(OP_PARAM, 0xFF, well, data)
+    targets = [(lane, well) for lane in every for well in burst_wells]
+    light(targets)
+    after += case.frame(sensor.frame()) + case.frame(sensor.frame(), burst) + case.frame(sensor.frame())
+    release(targets)
+    light(targets, -1)
+    after += case.frame(sensor.frame())
+    release(targets)
+    after += case.frame(sensor.frame())
+    probe = copy.deepcopy(case.model)
+    for frame_start, data in after:
+        probe.cycle(frame_start, data)
+    after += random_frames(case, sensor, probe, 12)
     case.play("after", after)
     case.gap("drain", 1200)
     case.take_records("all")
@@ -675,6 +811,19 @@ def resets_run(quiet):
     case.main_reset()
     case.gap("third_window", 400)
     case.take_status("third_window")
+
+    # No register writes after the resets, only a lane init with every well empty and 20 wells
+    # filled again by parameter writes. With every register at zero each dye of these wells sits at
+    # z = 0 and opens; the registers written two frames later close most of them again.
+    wells = range(24, WELLS, 50)
+    bare = setup_frames(case, sensor, {}, {0xFF: param_word([77] * 4, 1600, occ=0)})
+    bare[-SLOTS:] = case.frame(sensor.frame(), {FIRST_SPARE + i: packet(OP_PARAM, 0xFF, well, param_word([77] * 4, 1600))
+                                                for i, well in enumerate(wells)})
+    bare += case.frame(sensor.frame())
+    bare += case.frame(sensor.frame(), {FIRST_SPARE + i: packet(OP_REG, 0xFF, address, data)
+                                        for i, (address, data) in enumerate(registers().items())})
+    bare += load_frames(case, sensor, 2)
+    case.play("bare", bare)
     case.replay("fourth", "first")
     case.gap("fourth_drain", 1200)
     case.take_records("fourth")

@@ -5,7 +5,13 @@ export DESIGN_NAME = pcu_lane
 export DESIGN_NICKNAME = pcu_lane
 
 # Synthesis
-export VERILOG_FILES = $(sort $(wildcard $(PCU_ROOT)/rtl/*.sv))
+# Top-only units are left out, so that a change there does not rebuild the
+# lane.
+TOP_ONLY = pcu_top pcu_sensor_input pcu_frame_ctrl pcu_cfg_decoder pcu_crc8 \
+           pcu_record_merge pcu_skid_buffer pcu_rr_arbiter pcu_mbist_sched \
+           pcu_tap pcu_idle_ctrl pcu_status
+export VERILOG_FILES = $(filter-out $(addprefix $(PCU_ROOT)/rtl/,$(addsuffix .sv,$(TOP_ONLY))), \
+                         $(sort $(wildcard $(PCU_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PCU_ROOT)/flow/constraints/pcu_lane.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 919

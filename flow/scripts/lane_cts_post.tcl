@@ -75,7 +75,7 @@ dict for {key pins} $strip_pins {
     }
     set x [expr {$x / [llength $pins]}]
     set y [expr {$y / [llength $pins] - 2 * $micron}]
-    set leaf_net [bank_net $block bank_clk_leaf_$index]
+    set leaf_net [bank_net $block bank_clk_leaf_net_$index]
     bank_buffer $block $leaf_master bank_clk_leaf_$index $x $y $trunk_net $leaf_net
     foreach pin $pins {
         [[$block findInst [lindex $pin 0]] findITerm clk] connect $leaf_net
@@ -110,7 +110,7 @@ for {set round 0} {$round < 8} {incr round} {
     set chain {}
     set input $lane_clk
     for {set stage 0} {$stage < $length} {incr stage} {
-        set output [bank_net $block bank_clk_delay_$stage]
+        set output [bank_net $block bank_clk_delay_net_$stage]
         set inst [bank_buffer $block $delay_master bank_clk_delay_$stage $gate_x [expr {$gate_y + 1.08 * $micron * ($stage + 1)}] $input $output]
         lappend chain $inst $output
         set input $output
