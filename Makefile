@@ -12,8 +12,8 @@ all: ci
 ci: model-check unit ci-signoff ci-flow
 
 ci-signoff:
-	$(SIGNOFF) run signoff/pcu_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_lane
-	$(SIGNOFF) run signoff/pcu_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+	$(SIGNOFF) run signoff/pcu_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_lane
+	$(SIGNOFF) run signoff/pcu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 
 # lookup tables of the lane arithmetic
 tables:
