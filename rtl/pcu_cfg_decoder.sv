@@ -124,8 +124,11 @@ module pcu_cfg_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // Each lane keeps its own copy, which is placed beside it. Without keep,
+  // synthesis merges the six into one register that drives every lane.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_cfg
+    (* keep *)
+    always_ff @(posedge clk) begin
       cfg_op[2*lane +: 2] <= packet_op;
       cfg_addr[12*lane +: 12] <= packet_addr;
       cfg_data[64*lane +: 64] <= packet_data;

@@ -58,11 +58,21 @@ module pcu_sensor_input #(
     if (!rst_n) begin
       spine1_frame_start <= 1'b0;
       spine2_frame_start <= 1'b0;
-      lane_frame_start <= '0;
     end else begin
       spine1_frame_start <= capture_frame_start & forward_enable;
       spine2_frame_start <= spine1_frame_start;
-      lane_frame_start <= {LANES{spine2_frame_start}};
+    end
+  end
+
+  // One frame start register per lane, kept apart in synthesis
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_frame_start
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_frame_start[lane] <= 1'b0;
+      end else begin
+        lane_frame_start[lane] <= spine2_frame_start;
+      end
     end
   end
 

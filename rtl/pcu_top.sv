@@ -99,8 +99,15 @@ module pcu_top #(
     merge_reset_n <= reset_sync_n;
     mbist_reset_n <= reset_sync_n;
     status_reset_n <= reset_sync_n;
-    lane_reset_n <= {LANES{reset_sync_n}};
     main_in_reset <= ~reset_sync_n;
+  end
+
+  // One reset register per lane, kept apart in synthesis
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_reset_n[lane] <= reset_sync_n;
+    end
   end
 
   // stream

@@ -78,6 +78,10 @@ if {![info exists ::env(PCU_TIMING_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# The lane views carry no slew limit, so the scan hops between lanes would
+# go unbuffered. The cells' own 320 ps is set for every net here.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -135,6 +139,14 @@ if {$mode eq "all"} {
 }
 set_output_delay {*}$main -max $other [get_ports scan_out*]
 set_output_delay {*}$main -min 0 [get_ports scan_out*]
+
+# Each lane's chains leave through a lockup latch that opens while clk is
+# low, and outside shift they carry nothing that is read. A half cycle at
+# 919 ps is too short for the hop to the next lane or to scan_out, so those
+# keep only their hold check in func, mbist and the flow's combined mode.
+if {$mode in {func mbist all}} {
+    set_false_path -setup -through [get_pins -of_objects [get_cells -filter "ref_name == pcu_lane" *] -filter "direction == output && name =~ scan_out*"]
+}
 
 # test access
 # ta_trst_n asserts asynchronously and is released through a synchroniser,

@@ -73,6 +73,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PCU_SDC_FILE = $(SDC_FILE)
 
 # Routing and finish
+# The spine needs the upper layers' full track count (top_fastroute.tcl).
+export FASTROUTE_TCL = $(PCU_ROOT)/flow/scripts/top_fastroute.tcl
+
 # The lane's GDS is merged from the lane's own run once it exists; until
 # then the lane stays an abstract in the top's GDS.
 LANE_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)

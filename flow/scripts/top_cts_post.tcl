@@ -102,14 +102,14 @@ proc lane_insertion {} {
 set lane_latency [lane_insertion]
 
 # Top register groups
-# The free-running registers under clk_registers form one group, and the
-# registers behind each clock gate another. Each group is traced up its
-# tree to the head that starts it, the tap buffer or the gate.
+# The free-running registers under clk_registers and clk_ports form one
+# group each, and the registers behind each clock gate another. Each group
+# is traced up its tree to the head that starts it, the tap or the gate.
 proc group_head {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
-        if {[$net getName] eq "clk_registers"} {
-            return clk_registers_tap
+        if {[$net getName] in {clk_registers clk_ports}} {
+            return "[$net getName]_tap"
         }
         set driver ""
         foreach candidate [$net getITerms] {

@@ -85,11 +85,26 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
     incr index
 }
 
+# Port registers
+# The capture and CRC syndrome registers stand in the margin above the north
+# lanes, 170 um from the spine. They get a branch of their own, a head in
+# the spine and a tap in the margin, so that the builder balances them
+# among themselves and the delay after the tree can set their mean on the
+# other registers'. Their inputs' hold is timed from that mean.
+set north_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [continue]}
+}]]
+set ports_net [trunk_net $block clk_ports]
+set ports_head_net [trunk_net $block clk_ports_trunk]
+trunk_buffer $block $trunk_master clk_ports_head $centre_x [expr {$spine_y + 2.16 * $micron}] $top_net $ports_head_net
+trunk_buffer $block $trunk_master clk_ports_tap $centre_x [expr {$north_top + 1.35 * $micron}] $ports_head_net $ports_net
+
 # Top registers and clock gates
 set tree_nets {}
 set registers_net [trunk_net $block clk_registers]
 trunk_buffer $block $trunk_master clk_registers_tap $centre_x [expr {$spine_y - 2.16 * $micron}] $top_net $registers_net
 set gates 0
+set ports 0
 foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getName] eq "clk_root_buffer"} {
@@ -101,11 +116,17 @@ foreach iterm [$clk_net getITerms] {
         $iterm connect $top_net
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
         incr gates
+    } elseif {[[$inst getBBox] yMin] >= $north_top} {
+        $iterm connect $ports_net
+        incr ports
     } else {
         $iterm connect $registers_net
     }
 }
-lappend tree_nets [$registers_net getName]
+if {$ports == 0} {
+    error "top_cts_pre: no register above the north lanes"
+}
+lappend tree_nets [$registers_net getName] [$ports_net getName]
 
 # Test access clock
 set tck_net [[$block findBTerm ta_tck] getNet]
@@ -114,4 +135,4 @@ lappend tree_nets [$tck_net getName]
 # The builder makes trees on these nets only and leaves the trunk alone.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
     -clk_nets [join $tree_nets " "]]
-puts "top_cts_pre: trunk to [dict size $columns] lane columns, $gates clock gates, trees on $tree_nets"
+puts "top_cts_pre: trunk to [dict size $columns] lane columns, $gates clock gates, $ports port registers, trees on $tree_nets"
