@@ -7,25 +7,35 @@ ideal clocks. Area is the placed instance area including macros. A dash means
 the stage was not reached. A commit with a plus sign is that commit's working
 tree with an uncommitted RTL change.
 
-==========================  ========  =========  ===========  ==========  ========  ========  =====  ===========
-run                         commit    level      stage        WNS (ps)    TNS (ps)  hold      DRC    area (um2)
-==========================  ========  =========  ===========  ==========  ========  ========  =====  ===========
-first synthesis             099c52a   pcu_lane   synthesis    --          --        --        --     15,560
-first synthesis             099c52a   pcu_top    synthesis    --          --        --        --     132,484
-first placement             124b4dc   pcu_lane   placement    -87.9       -3,440    --        --     16,540
-first placement             124b4dc   pcu_top    placement    +9.3        0         --        --     --
-six-lane placement          124b4dc+  pcu_lane   placement    -62.4       -5,166    --        --     16,650
-six-lane placement          124b4dc+  pcu_top    placement    -56.8       -311      --        --     --
-lane on restructured F2     7a5043a   pcu_lane   placement    -37.2       -2,772    --        --     16,453
-==========================  ========  =========  ===========  ==========  ========  ========  =====  ===========
+==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
+run                         commit    level      stage         WNS (ps)  TNS (ps)  hold      overflow  DRC    area (um2)
+==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
+first synthesis             099c52a   pcu_lane   synthesis     --        --        --        --        --     15,560
+first synthesis             099c52a   pcu_top    synthesis     --        --        --        --        --     132,484
+first placement             124b4dc   pcu_lane   placement     -87.9     -3,440    --        --        --     16,540
+first placement             124b4dc   pcu_top    placement     +9.3      0         --        --        --     --
+six-lane placement          124b4dc+  pcu_lane   placement     -62.4     -5,166    --        --        --     16,650
+six-lane placement          124b4dc+  pcu_top    placement     -56.8     -311      --        --        --     --
+lane on restructured F2     7a5043a   pcu_lane   placement     -37.2     -2,772    --        --        --     16,453
+lane, scan stitched         3355081   pcu_lane   global route  -30.5     -154      repaired  0         --     --
+lane, first sign-off        3355081   pcu_lane   GDS           -21.4     -48.8     -0.5      0         2      17,591
+lane after one ECO round    c742601   pcu_lane   GDS           -10.5     -25.1     -4.8      0         --     --
+top, first pass             ead59ed   pcu_top    global route  -100.7    -3,563    -27.8     10,300    --     --
+top, second pass            d4d12fd   pcu_top    global route  -39.2     -1,340    -44.4     0         --     --
+==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
-Global routing overflow has not been measured yet, because no run has reached
-global routing. The top's first placement held eight lanes.
+From the scan-stitched lane on, slack is sign-off's own at SS for setup and
+FF for hold, with extracted parasitics, where the stage is GDS; at global
+route it is the flow's estimate. DRC counts the routing check's violations
+(the kit's deck found none). Area is standard cells plus macros. The top's
+first placement held eight lanes.
 
 Records:
 
 * ``2026-12-22-first-synthesis.rst``: cell counts and the choice of six lanes.
 * ``2026-12-22-placement.rst``: the six-lane floorplan, slew over the north lanes, and the CI flow's time.
+* ``2026-12-23-lane-route.rst``: the lane's clock tree, routing, two whole sign-off runs and the ECO between them.
+* ``2026-12-23-top-first-pass.rst``: the decoder's syndrome shares, the top's tree and its global-route overflow.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

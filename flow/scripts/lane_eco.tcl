@@ -30,7 +30,7 @@ global_route -start_incremental
 # each port gets a buffer beside its pin.
 foreach port [get_ports scan_out*] {
     set bterm [$block findBTerm [get_full_name $port]]
-    if {[string match *_buffer [[[$bterm getNet] getFirstOutput] getInst] getName]]} {
+    if {[string match *_buffer [[[[$bterm getNet] getFirstOutput] getInst] getName]]} {
         continue
     }
     lassign [$bterm getFirstPinLocation] found x y
@@ -73,6 +73,9 @@ set moved_nets {}
 if {[info exists ::env(PCU_ECO_REROUTE)]} {
     foreach name $::env(PCU_ECO_REROUTE) {
         set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
         if {$net eq "NULL"} {
             error "lane_eco: no net $name to route again"
         }

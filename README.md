@@ -11,26 +11,30 @@ pulse. It is built as six hardened lane partitions (`pcu_lane`, 1,024 wells and
 8 SRAM macros each) around a top (`pcu_top`) with the stream input, the
 configuration decoder, the record merge, MBIST and test access.
 
-![Placed pcu_top with six lanes](runs/img/pcu_top_place.png)
+![Routed pcu_lane](runs/img/pcu_lane_route.png)
 
-*Placed top with its six lanes (six-lane placement run, `runs/2026-12-22-placement.rst`).*
+*The routed lane after its ECO: macro row at the far edge, pins on the spine
+edge at the bottom (`runs/2026-12-23-lane-route.rst`).*
 
-**Status: not signed off.** Both levels are synthesised and placed; nothing is
-routed yet. The table gives each target against the latest measured figure.
+**Status: not signed off.** The lane is routed to GDS and has had two whole
+`signoff` runs in all three modes; the top is globally routed without
+overflow and has no GDS yet. The table gives each target against the latest
+measured figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane WNS -37.2 ps (TNS -2,772 ps), top WNS -56.8 ps, at placement with estimated parasitics | lane: `make lane-place` on 7a5043a; top: six-lane placement on 124b4dc |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | `make ci` in a fresh clone of 7a5043a |
-| utilisation per lane | 52% | 51.0% | `make lane-place` on 7a5043a |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane: setup -10.5 ps (3 endpoints), hold -4.8 ps at FF (1 endpoint), extracted; top: -39.2 ps setup, -44.4 ps hold at global route, estimated | lane: second whole sign-off run after the ECO, flow of 3355081 with c742601's ECO; top: second top pass, d4d12fd |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, c742601 |
+| utilisation per lane | 52% | 55.0% routed (51.0% at placement before scan and hold buffers) | first whole lane sign-off run |
 | channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | six-lane placement |
-| outline | 2:1 | 673.92 x 336.96 um | six-lane placement |
-| SLVT share | at most 25% of cells | lane 21.7%, top 17.9% | first placement (eight lanes), 124b4dc |
-| MBIST | March C- on every macro at speed, per-macro result through test access | bench run `mbist` passes on RTL (48 macros); faulty-macro build fails it | bench, 2a163af |
-| scan | 16 chains per level, within 10% | flops swapped to SDFH, chains not stitched | -- |
-| static IR drop | lane 1.0%, top 2.0% | not measured | -- |
+| outline | 2:1 | 673.92 x 336.96 um, 227,085 um2 | six-lane placement |
+| SLVT share | at most 25% of cells | lane 20.0%, top 24.1% | `make slvt-share PLACED=1`, d3f9257 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | bench run `mbist` passes on RTL and on the lane's netlists; the faulty macro fails it | lane sign-off `faults`, c742601 |
+| scan | 16 chains per level, within 10% | lane 501 to 502 flops, top 218 to 219, assembled 3,224 to 3,231; shift simulation passes on the placed netlists | 3355081 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.94% (VSS); top not measured | first whole lane sign-off run |
 | idle power | at most 15% of full load | not measured | -- |
-| flat timing, sign-off | SIGNOFF PASS in every mode | not run past placement | -- |
+| mutants, coverage | 85%; 90% lines and branches | 27 of 30 at both levels; 100% lines, 99.4% branches at both levels | c742601 |
+| flat timing, sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF FAIL (see below); top and flat timing not run on layout | -- |
 
 ## What is closed and what is open
 
@@ -40,23 +44,25 @@ Closed:
   (`doc/design_review.rst`) and the bit-exact reference model (`model/`).
 * The full RTL of both levels, at full size from the first synthesis. The lane
   count was set to six by the first synthesis (`runs/2026-12-22-first-synthesis.rst`).
-* The top-level testbench: nine runs, all passing on RTL under `signoff run
-  --only lock,design,bench` at both levels. The datapath unit test, the lane
-  and top smoke benches and the model's own checks pass.
+* The top-level testbench with nine runs, passing on RTL at both levels, with
+  mutants at 27 of 30 at both levels, the faulty-macro build failing the
+  `mbist` run, and coverage above 99% of lines and branches.
 * Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
-  both levels and the flow through placement.
+  both levels, scan stitched by our own script (`doc/scan_map.rst`), the lane's
+  designed clock tree, and the lane routed to GDS.
 
 Open (each stands in `signoff/pending` where a check measures it):
 
-* Mutants: 22 of 30 caught at the top and 23 of 30 in the lane, against 85%
-  needed. The survivors need better bench runs.
-* Timing at placement: the top's configuration decoder computes the CRC straight
-  from capture registers spread along the north edge and misses by 56.8 ps; the
-  lane misses by 37.2 ps in its E2 and E3 stages, within 5% of the period.
-* Scan chains are not stitched, so the floorplan check reports them open.
-* Clock trees, routing, the power grid's IR drop, GDS, every layout and timing
-  check of `signoff`, flat timing, idle power, the scan shift and four-state
-  simulations, and MBIST on the assembled netlist have not been run.
+* The lane's last timing misses after one ECO round: setup -10.5 ps on the E2
+  brightness products (3 endpoints) and hold -4.8 ps on one scan input.
+* The lane's utilisation is 55.0% after scan, hold buffers and repair, over
+  the 52% target; the outline is derived again at RTL freeze.
+* The top: detailed routing, GDS, and every layout and timing check of
+  `signoff`. At global route it misses setup by 39.2 ps on the syndrome
+  registers and hold by 44.4 ps at FF.
+* Flat timing, idle power, the four-state reset simulation and the scan shift
+  simulation on final netlists, and MBIST on the assembled netlist.
+* RTL freeze has not been declared.
 
 The figures above come from the runs named in the table; the README itself was
 last updated at the commit that carries it.
@@ -99,4 +105,13 @@ at, mostly for the two mutant runs (about 5 and 11 minutes). Other targets:
 | `make bench` | builds the testbench once with Verilator and runs every run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make lane-place`, `make top-place` | the ORFS flow of a level through placement |
+| `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS |
+| `make lane-eco` | the ECO round on the routed lane, timed with sign-off's extraction, then its final report and GDS again |
+| `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
+| `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
+| `make own-checks` | flat timing, SLVT share, idle power and the four-state reset simulation on the final netlists (`PLACED=1` for the placed ones) |
 | `make smoke` | the lane and top smoke benches |
+
+The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
+`signoff/pcu_top.toml`), which reads the level's final database, GDS and
+netlist from `build/`.
