@@ -93,12 +93,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's checks, the datapath unit test, `signoff run --only
-lock,design,bench,mutants` on both levels, the lane's flow through detailed
-placement with the flow's own checks, `signoff run --early` on the placed lane
-and on the synthesised top, and the floorplan check. From a fresh clone of
-7a5043a it passed in 30 minutes on 15 cores, with mutants and the scan chains
-reported open as `signoff/pending` lists them; that is over the 20 minutes aimed
-at, mostly for the two mutant runs (about 5 and 11 minutes). Other targets:
+lock,design,bench,mutants,coverage` on both levels, the lane's flow through
+detailed placement with scan stitched and the flow's own checks, `signoff run
+--early` on the placed lane and on the synthesised top, and the floorplan
+check. From a fresh clone of 0b80c95 with an empty HOME it passed in 36
+minutes on 15 cores shared with other runs. That is over the 20 minutes aimed
+at, mostly for the two mutant runs (about 8 and 11 minutes) and the lane's
+placement. Other targets:
 
 | target | does |
 |---|---|
