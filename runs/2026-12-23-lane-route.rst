@@ -29,7 +29,10 @@ had balanced against the gated trees and left 62 ps late at SS (sign-off's
 
 The scan chains join neighbouring flops on different branches, so hold repair
 after the tree inserted 9,934 buffers (4.3% of the lane's area); in the
-unstitched trial run it had been 3,601.
+unstitched trial run it had been 3,601. None of the 9,783 hold buffers left in
+the routed lane after the first ECO round drives any of the 856 macro input
+pins, which is what the macros' lead is for (counted on the routed database
+by the name and fan-out of each buffer).
 
 Routing
 -------
