@@ -144,8 +144,16 @@ set_output_delay {*}$main -min 0 [get_ports scan_out*]
 # low, and outside shift they carry nothing that is read. A half cycle at
 # 919 ps is too short for the hop to the next lane or to scan_out, so those
 # keep only their hold check in func, mbist and the flow's combined mode.
-if {$mode in {func mbist all}} {
-    set_false_path -setup -through [get_pins -of_objects [get_cells -filter "ref_name == pcu_lane" *] -filter "direction == output && name =~ scan_out*"]
+# Before the chains are stitched the lanes' scan_out pins drive nothing, and
+# the exception is left out.
+set lane_scan_out {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pcu_lane" *] -filter "direction == output && name =~ scan_out*"] {
+    if {[llength [get_fanout -from $pin -flat -endpoints_only]]} {
+        lappend lane_scan_out $pin
+    }
+}
+if {$mode in {func mbist all} && [llength $lane_scan_out]} {
+    set_false_path -setup -through $lane_scan_out
 }
 
 # test access
