@@ -124,3 +124,29 @@ runs through 24 SLVT cells; resizing alone has little left to give there, and
 the next step in the RTL is to move the carry-propagate adder of the products
 into E3 or to keep a copy of the brightness per dye. The new hold miss is a
 scan input (``u_mbist.test_address[5]/SI``) next to one of the new buffers.
+
+Second ECO round and the third run
+----------------------------------
+
+The second round (same script, on 7d7a33d's ``lane_eco.tcl`` with sign-off's
+extraction of the second run) moved ``clk_en_q`` up its delay chain to
+466.8 ps against a mean of 464.2 ps at SS in the session's own timing,
+resized 3 cells, added 5 hold buffers and routed 32 nets again, among them
+``param_read_data[64]`` and ``[192]``. Detailed routing again ended with the
+same 2 violations. The third whole run, on that database:
+
+=================  ===============  ===============  ===============
+check              first run        second run       third run
+=================  ===============  ===============  ===============
+setup, SS          -21.4 ps (4)     -10.5 ps (3)     -9.9 ps (3)
+hold, FF           -0.5 ps (1)      -4.8 ps (1)      pass
+``clocks``         62.5 ps          62.1 ps          pass
+``routing``        2                2                2
+=================  ===============  ===============  ===============
+
+Every other check passed in the third run, among them drc, lvs, ir, gatesim,
+mutants, coverage, rtl and equiv. Its verdict line counts ``clocks`` as failed
+only because the run read the pending row for it before it was removed.
+The setup misses need the RTL change named above, and the two spacing
+violations sit 0.35 um above the parameter banks' clock pins, where the bank
+branch's leaf wires arrive; their cause is not yet found.

@@ -19,7 +19,8 @@ six-lane placement          124b4dc+  pcu_top    placement     -56.8     -311   
 lane on restructured F2     7a5043a   pcu_lane   placement     -37.2     -2,772    --        --        --     16,453
 lane, scan stitched         3355081   pcu_lane   global route  -30.5     -154      repaired  0         --     --
 lane, first sign-off        3355081   pcu_lane   GDS           -21.4     -48.8     -0.5      0         2      17,591
-lane after one ECO round    c742601   pcu_lane   GDS           -10.5     -25.1     -4.8      0         --     --
+lane after one ECO round    c742601   pcu_lane   GDS           -10.5     -25.1     -4.8      0         2      --
+lane after two ECO rounds   7d7a33d   pcu_lane   GDS           -9.9      -22.8     met       0         2      --
 top, first pass             ead59ed   pcu_top    global route  -100.7    -3,563    -27.8     10,300    --     --
 top, second pass            d4d12fd   pcu_top    global route  -39.2     -1,340    -44.4     0         --     --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========

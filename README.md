@@ -16,14 +16,15 @@ configuration decoder, the record merge, MBIST and test access.
 *The routed lane after its ECO: macro row at the far edge, pins on the spine
 edge at the bottom (`runs/2026-12-23-lane-route.rst`).*
 
-**Status: not signed off.** The lane is routed to GDS and has had two whole
-`signoff` runs in all three modes; the top is globally routed without
-overflow and has no GDS yet. The table gives each target against the latest
+**Status: not signed off.** The lane is routed to GDS and has had three whole
+`signoff` runs in all three modes; in the last one every check passed except
+setup (-9.9 ps on 3 endpoints) and routing (2 M4 spacings). The top is
+globally routed without overflow and has no GDS yet. The table gives each target against the latest
 measured figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane: setup -10.5 ps (3 endpoints), hold -4.8 ps at FF (1 endpoint), extracted; top: -39.2 ps setup, -44.4 ps hold at global route, estimated | lane: second whole sign-off run after the ECO, flow of 3355081 with c742601's ECO; top: second top pass, d4d12fd |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane: setup -9.9 ps (3 endpoints), hold met at FF, extracted; top: -39.2 ps setup, -44.4 ps hold at global route, estimated | lane: third whole sign-off run, after two ECO rounds (flow of 3355081, ECO script of 7d7a33d); top: second top pass, d4d12fd |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, c742601 |
 | utilisation per lane | 52% | 55.0% routed (51.0% at placement before scan and hold buffers) | first whole lane sign-off run |
 | channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | six-lane placement |
@@ -33,7 +34,7 @@ measured figure.
 | scan | 16 chains per level, within 10% | lane 501 to 502 flops, top 218 to 219, assembled 3,224 to 3,231; shift simulation passes on the placed netlists | 3355081 |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.94% (VSS); top not measured | first whole lane sign-off run |
 | idle power | at most 15% of full load | not measured | -- |
-| mutants, coverage | 85%; 90% lines and branches | 27 of 30 at both levels; 100% lines, 99.4% branches at both levels | c742601 |
+| mutants, coverage | 85%; 90% lines and branches | 27 of 30 at both levels; 100% lines, 99.4% branches at both levels | c742601, and the lane's third whole run |
 | flat timing, sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF FAIL (see below); top and flat timing not run on layout | -- |
 
 ## What is closed and what is open
@@ -53,8 +54,9 @@ Closed:
 
 Open (each stands in `signoff/pending` where a check measures it):
 
-* The lane's last timing misses after one ECO round: setup -10.5 ps on the E2
-  brightness products (3 endpoints) and hold -4.8 ps on one scan input.
+* The lane's last misses after two ECO rounds: setup -9.9 ps on the E2
+  brightness products (3 endpoints), which needs an RTL change, and two M4
+  spacing violations at the parameter banks' pins.
 * The lane's utilisation is 55.0% after scan, hold buffers and repair, over
   the 52% target; the outline is derived again at RTL freeze.
 * The top: detailed routing, GDS, and every layout and timing check of
