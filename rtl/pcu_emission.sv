@@ -13,21 +13,27 @@ module pcu_emission (
   input  logic                    clk_f1,
   input  logic                    clk_f2,
   input  logic [13:0]             brightness,
-  input  logic [13:0]             e1_brightness,
   input  logic [127:0]            prof,
   input  logic [47:0]             e2_background,
   input  logic [23:0]             e3_counts,
   output logic [3:0][12:0]        f2_llr
 );
 
-  // Brightness triple
+  // Brightness and its triple, one copy per dye
   //
-  // The products need it at the start of their cycle, and it has 64 loads, so it
-  // gets a stage of its own.
-  logic [15:0] e1_brightness_triple;
+  // The products need both at the start of their cycle. A single register would
+  // drive 64 multiplexers through a buffer tree that costs the E2 stage about
+  // 40 ps, so each dye's four products get their own copy, kept apart from the
+  // others in synthesis.
+  logic [3:0][13:0] e1_brightness;
+  logic [3:0][15:0] e1_brightness_triple;
 
-  always_ff @(posedge clk_e1) begin
-    e1_brightness_triple <= 16'(brightness) + 16'({brightness, 1'b0});
+  for (genvar dye = 0; dye < 4; dye++) begin : g_brightness
+    (* keep *)
+    always_ff @(posedge clk_e1) begin
+      e1_brightness[dye] <= brightness;
+      e1_brightness_triple[dye] <= 16'(brightness) + 16'({brightness, 1'b0});
+    end
   end
 
   // Brightness products
@@ -53,9 +59,9 @@ module pcu_emission (
         always_comb begin
           case (profile[2*digit +: 2])
             2'd0: multiple = '0;
-            2'd1: multiple = 16'(e1_brightness);
-            2'd2: multiple = 16'({e1_brightness, 1'b0});
-            default: multiple = e1_brightness_triple;
+            2'd1: multiple = 16'(e1_brightness[dye]);
+            2'd2: multiple = 16'({e1_brightness[dye], 1'b0});
+            default: multiple = e1_brightness_triple[dye];
           endcase
         end
 

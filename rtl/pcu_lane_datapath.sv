@@ -192,7 +192,6 @@ module pcu_lane_datapath (
     .clk_f1        (clk_f1),
     .clk_f2        (clk_f2),
     .brightness    (in_param[61:48]),
-    .e1_brightness (e1_param[61:48]),
     .prof          (prof),
     .e2_background (e2_param[47:0]),
     .e3_counts     (e3_counts),

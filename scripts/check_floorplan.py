@@ -44,6 +44,8 @@ LANE_BANKS = [
     ("fakeram_256x64", "u_param_bank2", False, "C", 1),
 ]
 
+# Stacked parameter banks stand this far apart (M4 spacing at their pins).
+PARAM_GAP = 0.48
 
 PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
 
@@ -209,8 +211,9 @@ def check_lane(report, block, settings):
         inst, bbox = macros[matches[0]]
         found[bank] = bbox
         height = bbox[3] - bbox[1]
-        if not close(bbox[3], row_top - level * height):
-            problems.append(f"{bank} top at {bbox[3]:.3f}, out of the row at {row_top - level * height:.3f}")
+        planned_top = row_top - level * (height + PARAM_GAP)
+        if not close(bbox[3], planned_top):
+            problems.append(f"{bank} top at {bbox[3]:.3f}, out of the row at {planned_top:.3f}")
         orientation = inst.getOrient()
         if orientation != ("MY" if west else "R0"):
             problems.append(f"{bank} placed {orientation}, planned {'MY' if west else 'R0'}")

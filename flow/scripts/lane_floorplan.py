@@ -41,6 +41,12 @@ STRIP = 14.0
 STATE_MASTER = "fakeram_256x128"
 PARAM_MASTER = "fakeram_256x64"
 
+# The parameter banks' lowest pins sit 0.048 um above their bottom edge, so two
+# banks stacked edge to edge break the 0.072-um M4 spacing to a wide shape
+# between the upper bank's pin and the lower bank's obstruction. Ten M4
+# pitches between them keep the pins on their tracks.
+PARAM_GAP = 0.48
+
 PIN_LAYER = "M5"
 PIN_TRACK_OFFSET = 0.012
 PIN_TRACK_PITCH = 0.048
@@ -235,7 +241,7 @@ def main():
         banks.append((strip, STATE_MASTER, f"*u_state_bank{east_bank}*", x + state_width + STRIP, state_y, "R0"))
         x += 2 * state_width + STRIP
     for level, (west_bank, east_bank) in enumerate(((0, 2), (1, 3))):
-        y = top - (2 - level) * param_height
+        y = top - (2 - level) * param_height - (1 - level) * PARAM_GAP
         banks.append(("C", PARAM_MASTER, f"*u_param_bank{west_bank}*", x, y, "MY"))
         banks.append(("C", PARAM_MASTER, f"*u_param_bank{east_bank}*", x + param_width + STRIP, y, "R0"))
 
