@@ -31,7 +31,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final check-floorplan ci-flow images
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan ci-flow images
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
 # each timing report takes one mode. Shift has no report: OpenSTA passes no
@@ -72,7 +72,7 @@ lane-final: lane-route
 lane-eco: lane-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_lane.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_lane
 	$(LANE_ORFS) SIGNOFF_MODE=all PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_lane/parasitics run \
-	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(LANE_ORFS) SIGNOFF_MODE=all do-6_report do-gds
 
 # The top places the lane as a macro, from the routed lane's abstract.
@@ -82,32 +82,56 @@ lane-abstract: lane-eco
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
 	done
 
+# Views of the placed lane, for the top's synthesis and placement
+# Pins and outline are fixed by the lane's floorplan, so these views differ
+# from the routed lane's only in timing, and the top can start while the
+# lane is routed (make -j2).
+LANE_PLACE_VIEWS = $(LANE_WORK)/place_views
+.PHONY: lane-place-abstract
+lane-place-abstract: lane-place
+	for corner in slow typical fast; do \
+	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=place ABSTRACT_DIR=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=func \
+	    PCU_TIMING_VIEW=1 run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl \
+	    RUN_LOG_NAME_STEM=lane_place_abstract_$$corner || exit 1; \
+	done
+
 # pcu_top
-top-synth: lane-abstract
-	$(TOP_ORFS) SIGNOFF_MODE=all synth
+top-synth: lane-place-abstract
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=all synth
 	$(call check_sdc_names,$(TOP_LOGS))
 
 top-floorplan: top-synth
-	$(TOP_ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/top_floorplan.py RUN_LOG_NAME_STEM=top_floorplan
-	$(TOP_ORFS) SIGNOFF_MODE=all floorplan
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/top_floorplan.py \
+	  RUN_LOG_NAME_STEM=top_floorplan
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=all floorplan
 
 top-place: top-floorplan
-	$(TOP_ORFS) SIGNOFF_MODE=all place
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=all place
 	for mode in func mbist; do \
-	  $(TOP_ORFS) SIGNOFF_MODE=$$mode run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_timing.tcl \
-	    RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
+	  $(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=$$mode run \
+	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
 
+# From the tree on, the top reads the routed lane's views: the trunk is
+# balanced to the lane's clock latency. ORFS's own targets would take the
+# newer lane Liberty for a changed synthesis input, so its do- steps run.
 # The tree hooks (top_cts_pre.tcl, top_cts_post.tcl) build the trunk,
 # balance it against the lane views and repair timing after the tree.
-top-cts: top-place
-	$(TOP_ORFS) SIGNOFF_MODE=all cts
+top-cts: top-place lane-abstract
+	$(TOP_ORFS) SIGNOFF_MODE=all do-cts
 
 top-route: top-cts
-	$(TOP_ORFS) SIGNOFF_MODE=all route
+	$(TOP_ORFS) SIGNOFF_MODE=all do-route
 
 top-final: top-route
-	$(TOP_ORFS) SIGNOFF_MODE=all finish
+	$(TOP_ORFS) SIGNOFF_MODE=all do-finish do-gds
+
+# ECO on the routed top, as on the lane
+top-eco: top-final
+	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_top.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_top
+	$(TOP_ORFS) SIGNOFF_MODE=all PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_top/parasitics run \
+	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) SIGNOFF_MODE=all do-6_report do-gds
 
 # Scan, from the chain maps that the stitcher leaves in each level's results
 .PHONY: scan-map scan-sim

@@ -1,0 +1,315 @@
+# ECO on a routed level, timed with sign-off's own parasitics: port
+# buffers, the lane's enable register, the last setup and hold misses
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+source $::env(PCU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set parasitics $::env(PCU_ECO_PARASITICS)
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+puts "eco: before, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Cells as they stand, so that the changed ones can be found afterwards
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+# scan_out port buffers
+# In the lane the lockup latches sit at the scan_out pins and drive them
+# directly, so each port without a buffer gets one beside its pin.
+foreach port [get_ports scan_out*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[string match BUF* [[[[[$bterm getNet] getFirstOutput] getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name [string map {[ _ ] {}} [get_full_name $port]]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron] + 1.0}]] \
+        -buffer_name ${name}_buffer
+}
+
+# Port registers' clocks
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean clock arrival at every corner, measured as the SDC's port budgets
+# measure it. A register outside that, less a margin, moves one tree level
+# up when it is late or gets a buffer at its clock pin when it is early,
+# and keeps the change only if it lands closer to the mean.
+set moved_nets {}
+set window [expr {0.05 * [sta::time_ui_sta [get_property [get_clocks clk] period]] - 10e-12}]
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+
+proc port_clock_offset {pin means} {
+    set worst 0.0
+    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match ta_* [get_name $port]] && [get_name $port] ne "scan_en"} {
+        lappend port_inputs $port
+    }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+    if {![string match ta_* [get_name $port]]} {
+        lappend port_outputs $port
+    }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -flat -only_cells] \
+                     [get_fanin -to $port_outputs -startpoints_only -flat -only_cells]] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        continue
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $pin] == 1} {
+        dict set port_registers [get_full_name $cell] $pin
+    }
+}
+
+set port_moves 0
+dict for {name pin} $port_registers {
+    for {set step 0} {$step < 2} {incr step} {
+        set offset [port_clock_offset $pin $clock_means]
+        if {abs($offset) <= $window} {
+            break
+        }
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        set leaf [$clock_iterm getNet]
+        if {$offset > 0} {
+            set driver [[$leaf getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set upper [[$driver findITerm A] getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $upper
+            set changed [list $leaf $upper]
+        } else {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+            set suffix "${port_moves}_${step}"
+            insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name port_clk_$suffix -net_name port_clk_net_$suffix
+            set changed [list $leaf]
+        }
+        set after [port_clock_offset $pin $clock_means]
+        if {abs($after) >= abs($offset)} {
+            if {$offset > 0} {
+                $clock_iterm disconnect
+                $clock_iterm connect $leaf
+            } else {
+                set buffer [$block findInst port_clk_$suffix]
+                set output [[$buffer findITerm Y] getNet]
+                $clock_iterm disconnect
+                $clock_iterm connect $leaf
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+            }
+            break
+        }
+        lappend moved_nets {*}$changed
+        incr port_moves
+        puts [format "eco: %s clock from %+.1f to %+.1f ps of the mean" $name [expr {$offset * 1e12}] [expr {$after * 1e12}]]
+    }
+}
+puts "eco: $port_moves port register clock moves"
+
+# Lane entry gate enable register
+# The builder balanced clk_en_q against the gated trees and left it later
+# than the mean of the other port registers. It moves up its own delay
+# chain to the net whose arrival at SS is nearest that mean, and the
+# buffers it leaves behind go.
+set enable_inst [$block findInst {clk_en_q$_DFF_P_}]
+if {$enable_inst ne "NULL"} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock == 1"] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set mean_ss [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set enable_pin [$enable_inst findITerm CLK]
+    set best [$enable_pin getNet]
+    set best_error [expr {abs([get_property [get_pins {clk_en_q$_DFF_P_/CLK}] arrival_max_rise] - $mean_ss)}]
+    set net $best
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        set error [expr {abs([get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise] - $mean_ss)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best ne [$enable_pin getNet]} {
+        lappend moved_nets $best
+        set old [$enable_pin getNet]
+        $enable_pin disconnect
+        $enable_pin connect $best
+        while {[$old getITermCount] == 1} {
+            set buffer [[$old getFirstOutput] getInst]
+            set next [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $next
+        }
+    }
+    puts [format "eco: clk_en_q at %.1f ps against a mean of %.1f ps at SS" \
+        [get_property [get_pins {clk_en_q$_DFF_P_/CLK}] arrival_max_rise] $mean_ss]
+}
+
+# Nets that sign-off's routing check named are routed again too.
+if {[info exists ::env(PCU_ECO_REROUTE)]} {
+    foreach name $::env(PCU_ECO_REROUTE) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name to route again"
+        }
+        lappend moved_nets $net
+    }
+}
+
+# Setup, then hold, without moves that rewire existing cells
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Useful skew on the last setup misses
+# A register that still misses setup after repair gets its clock later
+# through buffers at its clock pin, one at a time, as long as the paths it
+# launches and hold at its own inputs keep the added delay plus the margin.
+set skew_margin 5.0
+set skew_buffers 0
+set skew_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
+foreach path_end $skew_ends {
+    set data_pin [$path_end pin]
+    set register [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set name [get_full_name $register]
+    for {set step 0} {$step < 3} {incr step} {
+        set slack [get_property $data_pin slack_max]
+        if {$slack >= $skew_margin} {
+            break
+        }
+        set room_out [get_property [get_pins -of_objects $register -filter "direction == output"] slack_max]
+        set room_hold 1e9
+        foreach input [get_pins -of_objects $register -filter "direction == input && is_register_clock == 0"] {
+            set hold [get_property $input slack_min]
+            if {$hold ne "" && $hold < $room_hold} {
+                set room_hold $hold
+            }
+        }
+        set need [expr {$skew_margin - $slack}]
+        if {$room_out < $need + $skew_margin || $room_hold < $need + $skew_margin} {
+            break
+        }
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set location [[sta::sta_to_db_inst $register] getLocation]
+        set suffix [string map {[ _ ] {} / _ $ _ \\ {}} $name]
+        insert_buffer -load_pins [list $clock_pin] -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+            -buffer_name skew_${step}_$suffix -net_name skew_clk_${step}_$suffix
+        incr skew_buffers
+        puts [format "eco: %s clock %.1f ps later, setup %.1f ps before" $name \
+            [expr {[get_property $clock_pin arrival_max_rise] - $arrival}] $slack]
+    }
+}
+puts "eco: $skew_buffers clock buffers for useful skew"
+
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Only new and resized cells move in legalisation.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "eco: [llength $changed] cells new or resized"
+
+# Nets of changed cells lose their wires and are routed again.
+set rerouted 0
+foreach net $moved_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# The router can stop at pin access with DRT-1231 on a net that the ECO
+# never touched. Every signal wire then goes, the guides stay, and the whole
+# level is routed again once.
+set_thread_count $::env(NUM_CORES)
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+    if {![string match *1231* $message] && ![string match {*access point*} $message]} {
+        error $message
+    }
+    puts "eco: detailed route stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
