@@ -1,8 +1,8 @@
 """Lean two-state Verilog models of the kit cells that a netlist uses, from their Liberty functions.
 
-The kit's own models carry timing checks and state primitives, which make a
-traced Verilator build of the whole design too large to compile in hours.
-These models hold only the logic and the cells' ports.
+The kit's own models carry timing checks and state primitives, which slow a
+Verilator build of a netlist down. These models hold only the logic and the
+cells' ports.
 """
 
 import gzip

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Writes a copy of a SAIF without the lane copies' scopes: scripts/idle_power.py must fail on it.
+"""Copies an idle power run's SAIF files without one level's cell scopes: scripts/idle_power.py must fail on them.
 
-This is the activity of a run in which the lanes were not simulated as
-netlists. The lanes then hold most pins without activity, and the check
-fails on its coverage.
+This is the activity of a run that traced the level's ports but lost the
+scope of its netlist. Its cells then hold almost every pin without
+activity, and the check fails on its coverage.
 """
 
 import argparse
@@ -11,30 +11,30 @@ import re
 import sys
 from pathlib import Path
 
+LEVELS = ("lane", "top")
+WINDOWS = ("full", "idle")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("saif", help="SAIF to cut")
-    parser.add_argument("out", help="SAIF to write")
+    parser.add_argument("source", help="folder of LEVEL_WINDOW.saif files, such as the run's --out folder")
+    parser.add_argument("target", help="folder to write")
+    parser.add_argument("--level", default="lane", choices=LEVELS, help="level whose cell scopes are dropped")
     args = parser.parse_args()
 
-    kept = []
-    depth = None
-    dropped = 0
-    for line in Path(args.saif).read_text().splitlines(keepends=True):
-        if depth is None and re.match(r"\s*\(INSTANCE g_lane\[\d+\]\.u_lane\s*$", line):
-            depth = 0
-            dropped += 1
-        if depth is None:
-            kept.append(line)
-            continue
-        depth += line.count("(") - line.count(")")
-        if depth <= 0:
-            depth = None
-    if not dropped:
-        sys.exit(f"{args.saif} holds no lane scope")
-    Path(args.out).write_text("".join(kept))
-    print(f"dropped {dropped} lane scopes")
+    target = Path(args.target)
+    target.mkdir(parents=True, exist_ok=True)
+    for level in LEVELS:
+        for window in WINDOWS:
+            name = f"{level}_{window}.saif"
+            text = (Path(args.source) / name).read_text()
+            if level == args.level:
+                # Cell scopes are the second level of INSTANCE, one space in.
+                text, dropped = re.subn(r"^ \(INSTANCE .*?\n \)\n", "", text, flags=re.M | re.S)
+                if not dropped:
+                    sys.exit(f"{name} holds no cell scope")
+                print(f"{name}: dropped {dropped} cell scopes")
+            (target / name).write_text(text)
 
 
 if __name__ == "__main__":
