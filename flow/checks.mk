@@ -20,12 +20,12 @@ endif
 
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck
+.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in slvt-share reset-xcheck flat-timing idle-power; do \
+	for check in slvt-share reset-xcheck flat-timing idle-power mbist-netlist; do \
 	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check PLACED=$(PLACED) || status=1; \
 	done; \
 	exit $$status
@@ -36,8 +36,12 @@ flat-timing:
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(CHECK_DATABASES)
 
+# The lane's typical view loads the top's nets at the lane pins.
 idle-power:
-	$(PYTHON) scripts/idle_power.py $(CHECK_LAYOUT)
+	$(PYTHON) scripts/idle_power.py $(CHECK_LAYOUT) --lane-lib $(CHECK_LANE)/pcu_lane_typical.lib
 
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py $(CHECK_NETLISTS)
+
+mbist-netlist:
+	$(PYTHON) scripts/mbist_netlist_sim.py $(CHECK_NETLISTS)
