@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci tables model-check cases bench unit lock ci-signoff
+.PHONY: all ci tables model-check cases bench unit lock ci-signoff signoff
 
 all: ci
 
@@ -37,6 +37,22 @@ smoke:
 
 lock:
 	$(SIGNOFF) lock
+
+# Sign-off from a clean checkout
+# Both levels go to GDS with their ECOs (the top's chain pulls in the
+# lane's, and -j2 lets the top place while the lane routes). Then signoff
+# runs on each level and our own checks on the final netlists. Every check
+# runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) -j2 top-eco
+	status=0; \
+	$(SIGNOFF) run signoff/pcu_lane.toml --out build/signoff/pcu_lane || status=1; \
+	$(SIGNOFF) run signoff/pcu_top.toml --out build/signoff/pcu_top || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) scan-map || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 include flow/flow.mk
 include flow/checks.mk

@@ -30,7 +30,7 @@ TOP_WORK = $(PCU_ROOT)/build/pcu_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan ci-flow images
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
@@ -40,7 +40,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(
 
 # pcu_lane
 # The lane is the largest run, so it takes 8 threads.
-lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-abstract: FLOW_CORES = 8
+lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-abstract: FLOW_CORES = 8
 
 lane-synth:
 	$(LANE_ORFS) SIGNOFF_MODE=all synth
@@ -60,7 +60,10 @@ lane-place: lane-floorplan
 lane-cts: lane-place
 	$(LANE_ORFS) SIGNOFF_MODE=all cts
 
-lane-route: lane-cts
+lane-grt: lane-cts
+	$(LANE_ORFS) SIGNOFF_MODE=all grt
+
+lane-route: lane-grt
 	$(LANE_ORFS) SIGNOFF_MODE=all route
 
 lane-final: lane-route
@@ -96,6 +99,9 @@ lane-place-abstract: lane-place
 	done
 
 # pcu_top
+# It runs beside the lane's routing, so the two share the 15 cores.
+top-synth top-floorplan top-place top-cts top-route top-final top-eco: FLOW_CORES = 7
+
 top-synth: lane-place-abstract
 	$(TOP_ORFS) LANE_RESULTS=$(LANE_PLACE_VIEWS) SIGNOFF_MODE=all synth
 	$(call check_sdc_names,$(TOP_LOGS))
@@ -112,18 +118,30 @@ top-place: top-floorplan
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
 
-# From the tree on, the top reads the routed lane's views: the trunk is
-# balanced to the lane's clock latency. ORFS's own targets would take the
-# newer lane Liberty for a changed synthesis input, so its do- steps run.
+# Views of the globally routed lane, with its clock tree, for the top's
+# tree and routing, so that the top routes while the lane does
+LANE_GRT_VIEWS = $(LANE_WORK)/grt_views
+.PHONY: lane-grt-abstract
+lane-grt-abstract: lane-grt
+	for corner in slow typical fast; do \
+	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=grt ABSTRACT_DIR=$(LANE_GRT_VIEWS) SIGNOFF_MODE=func \
+	    PCU_TIMING_VIEW=1 run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl \
+	    RUN_LOG_NAME_STEM=lane_grt_abstract_$$corner || exit 1; \
+	done
+
+# From the tree on, the trunk is balanced to the lane's clock latency, which
+# the globally routed lane's views carry. ORFS's own targets would take the
+# other lane Liberty for a changed synthesis input, so its do- steps run.
 # The tree hooks (top_cts_pre.tcl, top_cts_post.tcl) build the trunk,
 # balance it against the lane views and repair timing after the tree.
-top-cts: top-place lane-abstract
-	$(TOP_ORFS) SIGNOFF_MODE=all do-cts
+top-cts: top-place lane-grt-abstract
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_GRT_VIEWS) SIGNOFF_MODE=all do-cts
 
 top-route: top-cts
-	$(TOP_ORFS) SIGNOFF_MODE=all do-route
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_GRT_VIEWS) SIGNOFF_MODE=all do-route
 
-top-final: top-route
+# The final report, GDS merge and ECO read the routed lane.
+top-final: top-route lane-abstract
 	$(TOP_ORFS) SIGNOFF_MODE=all do-finish do-gds
 
 # ECO on the routed top, as on the lane

@@ -14,22 +14,40 @@ if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
     file mkdir $out
 }
 
-# The routed lane is read with its clock tree and extracted parasitics,
-# the placed one with ideal clocks and estimated wires.
-set routed [expr {$::env(ABSTRACT_STAGE) eq "final"}]
-if {$routed} {
-    read_db $::env(RESULTS_DIR)/6_final.odb
-    set ::clock_tree_built 1
-} else {
-    read_db $::env(RESULTS_DIR)/3_place.odb
+# The routed lane is read with its clock tree and extracted parasitics, the
+# globally routed one with its tree and wires estimated from the routing
+# guides, the placed one with ideal clocks and estimated wires.
+set stage $::env(ABSTRACT_STAGE)
+switch $stage {
+    final {
+        read_db $::env(RESULTS_DIR)/6_final.odb
+        set ::clock_tree_built 1
+    }
+    grt {
+        read_db $::env(RESULTS_DIR)/5_1_grt.odb
+        set ::clock_tree_built 1
+    }
+    place {
+        read_db $::env(RESULTS_DIR)/3_place.odb
+    }
+    default {
+        error "lane_abstract: unknown ABSTRACT_STAGE $stage"
+    }
 }
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-    estimate_parasitics -placement
+switch $stage {
+    final {
+        set_propagated_clock [all_clocks]
+        read_spef $::env(RESULTS_DIR)/6_final.spef
+    }
+    grt {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+    }
+    place {
+        estimate_parasitics -placement
+    }
 }
 
 write_timing_model -library_name pcu_lane_$corner $out/pcu_lane_$corner.lib

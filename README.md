@@ -111,12 +111,14 @@ lane's placement. Other targets:
 |---|---|
 | `make bench` | builds the testbench once with Verilator and runs every run |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make lane-place`, `make top-place` | the ORFS flow of a level through placement |
-| `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS |
-| `make lane-eco` | the ECO round on the routed lane, timed with sign-off's extraction, then its final report and GDS again |
+| `make lane-place`, `make top-place` | the ORFS flow of a level through placement; the top reads the placed lane's views |
+| `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS; from the tree on the top reads the routed lane's views |
+| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again |
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
-| `make own-checks` | flat timing, SLVT share, idle power and the four-state reset simulation on the final netlists (`PLACED=1` for the placed ones) |
+| `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
+| `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, `signoff run` on each level, then the floorplan check, scan map and simulation and our own checks |
 | `make smoke` | the lane and top smoke benches |
 
 The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
