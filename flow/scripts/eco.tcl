@@ -284,7 +284,55 @@ foreach inst $changed {
         }
     }
 }
-puts "eco: $rerouted nets to route again"
+# Neighbours of the changed cells
+# The router's pin access can fail on a routed cell beside a new or resized
+# one (DRT-1231), so the nets of every cell within 1 um of a changed cell
+# are routed again too.
+set bin [expr {5 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set reach $dbu
+set neighbour_nets 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_low [expr {[$box yMin] - $reach}]
+    set y_high [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
+        for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach other [dict get $bins "$bx,$by"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+                    || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+                    continue
+                }
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                        incr rerouted
+                        incr neighbour_nets
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: $rerouted nets to route again, $neighbour_nets of them beside changed cells"
 global_route -end_incremental
 
 # The router can stop at pin access with DRT-1231 on a net that the ECO
