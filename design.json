@@ -79,8 +79,10 @@
       "+test=frame_errors",
       "+test=idle_wake",
       "+test=mbist",
+      "+test=mbist_faults +state_coupling=1 +param_coupling=2",
       "+test=resets",
-      "+test=reset_crossings"
+      "+test=reset_crossings",
+      "+test=long_pulses"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,7 +5,7 @@ module pcu_tb;
 
   localparam int LANES = 6;
   localparam int DATA_BITS = 24 * LANES;
-  localparam int MAX_LINES = 32768;
+  localparam int MAX_LINES = 40960;
   localparam int MAX_RECORDS = 32768;
   localparam int FRAME_SLOTS = 1088;
   localparam int WATCHDOG_CYCLES = 4 * FRAME_SLOTS;
@@ -728,12 +728,19 @@ module pcu_tb;
     return text;
   endfunction
 
-  function automatic void check_mbist_pass(string context_name, logic [67:0] result);
-    if (result[63:0] != 0)
-      error($sformatf("%s: MBIST fails on%s", context_name, failing_macros(result[63:0])));
+  function automatic void check_mbist_done(string context_name, logic [67:0] result, logic [63:0] expected);
+    if ((result[63:0] & ~expected) != 0)
+      error($sformatf("%s: MBIST fails on%s", context_name, failing_macros(result[63:0] & ~expected)));
+    if ((expected & ~result[63:0]) != 0)
+      error($sformatf("%s: MBIST does not report the faulty macros%s", context_name,
+                      failing_macros(expected & ~result[63:0])));
     if (result[RUNNING] || !result[DONE] || result[ABORTED] || result[REFUSED])
       error($sformatf("%s: MBIST_RESULT shows running %0d done %0d aborted %0d refused %0d, not a completed run",
                       context_name, result[RUNNING], result[DONE], result[ABORTED], result[REFUSED]));
+  endfunction
+
+  function automatic void check_mbist_pass(string context_name, logic [67:0] result);
+    check_mbist_done(context_name, result, '0);
   endfunction
 
   function automatic void check_mbist_clear(string context_name, logic [67:0] result);
@@ -894,12 +901,76 @@ module pcu_tb;
                    worst_lane));
   endtask
 
+  // Merge order under saturation
+  // A burst starts when rec_ready rises with the stream stopped and every record built, so each lane
+  // has a record waiting until its last transfer in the burst, and the merge is saturated until the
+  // first lane runs out. A lane of a group with n lanes then gets one record in every 2n cycles.
+  task automatic check_saturated_order(string key, int burst_first, longint burst_cycle);
+    int     lane_of [];
+    int     first [LANES];
+    int     last [LANES];
+    int     window_end;
+    int     group_lanes;
+    int     previous;
+    longint gap;
+    longint limit;
+    longint widest [LANES];
+    string  text;
+
+    lane_of = new[transfer_cycles.size()];
+    foreach (lane_of[i]) lane_of[i] = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first[lane] = -1;
+      last[lane] = -1;
+      foreach (received_order[lane][i]) begin
+        if (received_order[lane][i] < burst_first) continue;
+        lane_of[received_order[lane][i]] = lane;
+        if (first[lane] < 0) first[lane] = int'(received_order[lane][i]);
+        last[lane] = int'(received_order[lane][i]);
+      end
+    end
+
+    window_end = transfer_cycles.size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (last[lane] < 0) begin
+        error($sformatf("%s: lane %0d sent nothing in the burst, so the merge was never saturated", key, lane));
+        return;
+      end
+      if (last[lane] < window_end) window_end = last[lane];
+    end
+    if (window_end - burst_first < 32)
+      error($sformatf("%s: the burst is saturated for %0d transfers only, too few to show the merge order", key,
+                      window_end - burst_first));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      group_lanes = LANES - 4 * (lane / 4) < 4 ? LANES - 4 * (lane / 4) : 4;
+      limit = 2 * group_lanes;
+      widest[lane] = 0;
+      previous = first[lane];
+      for (int i = first[lane] + 1; i <= window_end; i++) begin
+        if (lane_of[i] != lane) continue;
+        gap = transfer_cycles[i] - transfer_cycles[previous];
+        if (gap > widest[lane]) widest[lane] = gap;
+        if (gap > limit)
+          error($sformatf("%s: saturated, lane %0d waited %0d cycles between burst transfers %0d and %0d, not %0d",
+                          key, lane, gap, previous - burst_first, i - burst_first, limit));
+        previous = i;
+      end
+    end
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) text = {text, $sformatf(" %0d", widest[lane])};
+    note($sformatf("%s: saturated for %0d transfers from cycle %0d; widest gaps by lane%s cycles", key,
+                   window_end - burst_first, burst_cycle, text));
+  endtask
+
   task automatic run_backpressure();
     status_t     status;
     int          got [LANES];
     logic [15:0] drops [LANES];
     longint      expected;
     longint      dropped_total;
+    int          burst_first;
+    longint      burst_cycle;
 
     power_on();
     ready_pattern_on = 1'b1;
@@ -922,9 +993,12 @@ module pcu_tb;
     wait_cycle(last_frame_start + value("gap.hold"));
     @(negedge clk);
     rec_ready = 1'b1;
+    burst_first = transfer_cycles.size();
+    burst_cycle = cycle;
     wait_drain();
 
     check_fairness("load");
+    check_saturated_order("load", burst_first, burst_cycle);
     check_records("load", SUBSEQUENCE, got);
     read_drops(drops);
     dropped_total = 0;
@@ -1067,6 +1141,40 @@ module pcu_tb;
     wait_drain();
     check_records("restart", EXACT, got);
     check_status("restart", status);
+  endtask
+
+  // The macro models hold a coupling fault in the banks that +state_coupling and +param_coupling
+  // name, in every lane. Each one's aggressor is the word above its victim, so only the descending
+  // elements of March C- find them.
+  task automatic run_mbist_faults();
+    int          state_bank;
+    int          param_bank;
+    logic [63:0] expected;
+    logic        refused;
+    logic [67:0] result;
+
+    if (!$value$plusargs("state_coupling=%d", state_bank) || !$value$plusargs("param_coupling=%d", param_bank)
+        || state_bank < 0 || state_bank > 3 || param_bank < 0 || param_bank > 3)
+      fatal("mbist_faults needs +state_coupling=BANK and +param_coupling=BANK, banks 0 to 3");
+    expected = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[8 * lane + state_bank] = 1'b1;
+      expected[8 * lane + 4 + param_bank] = 1'b1;
+    end
+
+    power_on();
+    mbist_start(refused);
+    if (refused) error("MBIST_START captured refused before the first start");
+    mbist_wait("coupling faults", result);
+    check_mbist_done("coupling faults", result, expected);
+
+    // A main reset keeps the fail bits, ta_trst_n clears them
+    main_reset(MIN_RESET_CYCLES);
+    mbist_result(result);
+    check_mbist_done("main reset after the faulty run", result, expected);
+    test_reset(2);
+    mbist_result(result);
+    check_mbist_clear("ta_trst_n after the faulty run", result);
   endtask
 
   task automatic run_resets();
@@ -1354,6 +1462,23 @@ module pcu_tb;
     end
   endtask
 
+  // Pulses longer than 1,024 frames. Every frame is cut by an early frame start, so the next one is
+  // accepted at slot 270 and the run takes a quarter of the cycles that whole frames would.
+  task automatic run_long_pulses();
+    status_t status;
+    int      got [LANES];
+
+    power_on();
+    play("setup");
+    for (int i = 0; i < int'(value("lit.repeats")); i++) play("lit");
+    for (int i = 0; i < int'(value("close.count")); i++) play($sformatf("close.%0d", i));
+    idle_cycles(value("gap.drain"));
+    wait_drain();
+    check_records("all", EXACT, got);
+    check_status("all", status);
+    check_no_drops("all");
+  endtask
+
   // Run selection and watchdog
 
   task automatic run();
@@ -1373,13 +1498,15 @@ module pcu_tb;
     // Simulated time limits, about twice what each run takes
     case (test_name)
       "workload":        limit_us = 80.0;
-      "config":          limit_us = 50.0;
+      "config":          limit_us = 100.0;
       "backpressure":    limit_us = 70.0;
       "frame_errors":    limit_us = 60.0;
       "idle_wake":       limit_us = 90.0;
       "mbist":           limit_us = 120.0;
+      "mbist_faults":    limit_us = 50.0;
       "resets":          limit_us = 120.0;
       "reset_crossings": limit_us = 1000.0;
+      "long_pulses":     limit_us = 600.0;
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
@@ -1403,8 +1530,10 @@ module pcu_tb;
       "frame_errors":    run_frame_errors();
       "idle_wake":       run_idle_wake();
       "mbist":           run_mbist();
+      "mbist_faults":    run_mbist_faults();
       "resets":          run_resets();
       "reset_crossings": run_reset_crossings();
+      "long_pulses":     run_long_pulses();
       default:           ;
     endcase
     finish_run();

@@ -12,15 +12,15 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.pcu_model import (  # noqa: E402
-    OP_CLEAR, OP_INIT, OP_PARAM, OP_REG, PcuModel, crc8, filter, llr, rates, scores, split_counts, unpack_param,
-    unpack_state)
+    BR_MAX, OP_CLEAR, OP_INIT, OP_PARAM, OP_REG, PcuModel, crc8, filter, llr, rates, scores, split_counts,
+    unpack_param, unpack_state)
 
 LANES = 6
 WELLS = 1024
 SLOTS = 1088
 FIRST_SPARE = 1024
 DATA_BITS = 24 * LANES
-MAX_LINES = 32768
+MAX_LINES = 40960
 MAX_RECORDS = 32768
 
 # Lifetime profiles of the four dyes, in 1/256 of the brightness per bin
@@ -431,6 +431,107 @@ def random_frames(case, sensor, probe, frames):
     return lines
 
 
+def product_frames(case, sensor, probe):
+    """Brightness products at the edge of their truncation. In one well of each lane, bin lane % 4 of
+    every dye has a product br * prof whose dropped low byte is 248 to 255 and whose two lowest
+    radix-4 rows agree in bit 3, so an error in the low carry-save bits carries into the kept ones.
+    That bin sees 63 photons. All four dyes open, and in the next frame each dye closes only if its
+    new z stays below one above what the exact products give, so a product one too large keeps the
+    pulse open for a frame more."""
+    lines = []
+    wells = [37 + 197 * lane for lane in range(LANES)]
+    bg = [60] * 4
+    # p_on 0.01 and p_off 0.2
+    trans = [(-5, -106, -37, 0)] * 4
+    open_counts = sum(5 << (6 * b) for b in range(4))
+
+    def rows_agree(br, weight):
+        multiples = [0, br, 2 * br, 3 * br]
+        row_0 = multiples[weight & 3]
+        row_1 = multiples[(weight >> 2) & 3] << 2
+        return (row_0 >> 3) & 1 == (row_1 >> 3) & 1
+
+    def new_z(z, counts, br, prof, dye, raised=None):
+        lam = rates(bg, br, prof)
+        if raised is not None:
+            lam[dye + 1][raised] += 1
+        return filter(z, llr(scores(split_counts(counts), lam))[dye], trans[dye])
+
+    def at_edge(z, counts, br, prof, dye, b):
+        exact = new_z(z, counts, br, prof, dye)
+        return exact < 2047 and new_z(z, counts, br, prof, dye, b) > exact
+
+    def edge(lane):
+        """Brightness and profile bytes of the lane's well, searched from a brightness that differs
+        by lane. Dye d takes the first byte from 64 * d on, wrapping round, whose product is at the
+        edge and changes its z."""
+        b = lane % 4
+        counts = 63 << (6 * b)
+        for br in range(90 + 23 * lane, BR_MAX):
+            prof = [[0] * 4 for _ in range(4)]
+            for d in range(4):
+                for weight in [1 + (64 * d + i) % 255 for i in range(255)]:
+                    product = br * weight
+                    if product % 256 < 248 or not rows_agree(br, weight):
+                        continue
+                    prof[d][b] = weight
+                    if at_edge(new_z(0, open_counts, br, prof, d), counts, br, prof, d, b):
+                        break
+                    prof[d][b] = 0
+                if not prof[d][b]:
+                    break
+            else:
+                return br, prof, counts
+        raise ValueError(f"config: no product edge for lane {lane}")
+
+    chosen = [edge(lane) for lane in range(LANES)]
+
+    def frame(counts_by_lane, packets=(), spare=None):
+        """One frame; spare, if given, makes the spare-slot packets from the probe after the wells."""
+        counts = sensor.frame()
+        for lane, well in enumerate(wells):
+            counts[lane, well] = counts_by_lane[lane]
+        lines_of_frame = case.frame(counts)
+        for frame_start, data in lines_of_frame[:WELLS]:
+            probe.cycle(frame_start, data)
+        if spare:
+            packets = spare()
+        for i, word in enumerate(packets):
+            lines_of_frame[FIRST_SPARE + i] = (False, word)
+        for frame_start, data in lines_of_frame[WELLS:]:
+            probe.cycle(frame_start, data)
+        lines.extend(lines_of_frame)
+
+    def close_thresholds():
+        packets = []
+        for lane, (br, prof, counts) in enumerate(chosen):
+            dyes = unpack_state(probe.state[lane][wells[lane]])
+            for d in range(4):
+                z, is_open = dyes[d][0], dyes[d][1]
+                if not is_open or not at_edge(z, counts, br, prof, d, lane % 4):
+                    raise ValueError(f"config: lane {lane} dye {d} is not open at the product edge")
+                exact = new_z(z, counts, br, prof, d)
+                packets.append(packet(OP_REG, 1 << lane, REG_THRESH + d, thresh_word(2047, exact + 1)))
+        return packets
+
+    # Every well emptied, then the registers and the six wells in the sweep frame
+    frame([0] * LANES, [packet(OP_INIT, 0xFF, 0, param_word([0] * 4, 0, occ=0))])
+    setup = [packet(OP_REG, 0xFF, REG_ADAPT, adapt_word(0, 0, 0))]
+    setup += [packet(OP_REG, 0xFF, REG_TRANS + d, trans_word(*trans[d])) for d in range(4)]
+    setup += [packet(OP_REG, 0xFF, REG_THRESH + d, thresh_word(-2048, -2048)) for d in range(4)]
+    for lane, (br, prof, _) in enumerate(chosen):
+        setup += [packet(OP_REG, 1 << lane, REG_PROF + d, prof_word(prof[d])) for d in range(4)]
+        setup.append(packet(OP_PARAM, 1 << lane, wells[lane], param_word(bg, br)))
+    frame([0] * LANES, setup)
+
+    # Open, close at the edge, then close whatever stayed open
+    frame([open_counts] * LANES, spare=close_thresholds)
+    frame([counts for _, _, counts in chosen],
+          [packet(OP_REG, 0xFF, REG_THRESH + d, thresh_word(2047, 2047)) for d in range(4)])
+    frame([0] * LANES)
+    return lines
+
+
 def worst_fifo(records, limit):
     """Deepest lane FIFO under an ideal round-robin merge that takes one record per cycle, frame by
     frame, and the wells that crowd a lane past the limit."""
@@ -609,6 +710,7 @@ def config_run(quiet):
     for frame_start, data in after:
         probe.cycle(frame_start, data)
     after += random_frames(case, sensor, probe, 12)
+    after += product_frames(case, sensor, probe)
     case.play("after", after)
     case.gap("drain", 1200)
     case.take_records("all")
@@ -779,6 +881,11 @@ def mbist_run(quiet):
     return case
 
 
+def mbist_faults_run(quiet):
+    """No stream: the run starts MBIST on macro models with coupling faults."""
+    return Case("mbist_faults", 10, quiet)
+
+
 def traffic(case, sensor, frames):
     return default_setup(case, sensor) + load_frames(case, sensor, frames)
 
@@ -888,6 +995,67 @@ def reset_crossings_run(quiet):
     return case
 
 
+def long_pulses_run(quiet):
+    """Pulses open for more than 1,024 frames in well 0 of every lane. An early frame start in slot 32
+    of every frame lets the next one come at slot 270, so a frame costs 270 cycles. With the
+    transition constants at zero z follows llr, and each dye's profile lies in its own bin, so each
+    dye opens and closes with the counts of that bin alone. The 24 pulses close one a frame, in an
+    order that mixes lanes and dyes."""
+    case = Case("long_pulses", 11, quiet)
+    error_slot = 32
+    frame_cycles = 270
+    shortest = 1024
+    lit_count = 20
+    profiles = [[200 if b == d else 0 for b in range(4)] for d in range(4)]
+    well_param = param_word([64] * 4, 1280)
+
+    regs = {REG_ADAPT: adapt_word(64, 0, 0)}
+    for d in range(4):
+        regs[REG_PROF + d] = prof_word(profiles[d])
+        regs[REG_TRANS + d] = trans_word(0, 0, 0, 0)
+        regs[REG_THRESH + d] = thresh_word(64, 0)
+    packets = {FIRST_SPARE + i: packet(OP_REG, 0xFF, address, data)
+               for i, (address, data) in enumerate(regs.items())}
+    packets[FIRST_SPARE + len(regs)] = packet(OP_INIT, 0xFF, 0, param_word([0] * 4, 0, occ=0))
+    dark = np.zeros((LANES, WELLS), np.int64)
+    setup = case.frame(dark, packets)
+    setup += case.frame(dark, {FIRST_SPARE: packet(OP_PARAM, 0xFF, 0, well_param)})
+    case.play("setup", setup)
+
+    def short_frame(lit):
+        """lit[lane][d] says whether bin d of the lane's well 0 sees light."""
+        counts = 0
+        for lane in range(LANES):
+            for d in range(4):
+                if lit[lane][d]:
+                    counts |= lit_count << (24 * lane + 6 * d)
+        lines = [(True, counts)] + [(False, 0)] * (frame_cycles - 1)
+        lines[error_slot] = (True, 0)
+        return lines
+
+    lit = [[True] * 4 for _ in range(LANES)]
+    held = short_frame(lit)
+    case.play("lit", held)
+    for _ in range(shortest - 1):
+        case.feed(held)
+    case.value("lit.repeats", shortest)
+
+    order = sorted(range(4 * LANES), key=lambda index: (5 * index) % (4 * LANES))
+    for k, index in enumerate(order):
+        lit[index // 4][index % 4] = False
+        case.play(f"close.{k}", short_frame(lit))
+    case.value("close.count", len(order))
+    case.gap("drain", 1200)
+    case.take_records("all")
+    case.take_status("all")
+
+    for lane in range(LANES):
+        durations = [(record >> 9) & 0xFFFF for record in case.model.records[lane]]
+        if len(durations) != 4 or min(durations) < shortest:
+            raise ValueError(f"long_pulses: lane {lane} closes pulses of {durations} frames")
+    return case
+
+
 RUNS = {
     "workload": lambda quiet: workload(quiet, "workload", 1, 10, registers(), {}),
     "workload_bright": lambda quiet: workload(
@@ -902,8 +1070,10 @@ RUNS = {
     "frame_errors": frame_errors_run,
     "idle_wake": idle_wake_run,
     "mbist": mbist_run,
+    "mbist_faults": mbist_faults_run,
     "resets": resets_run,
     "reset_crossings": reset_crossings_run,
+    "long_pulses": long_pulses_run,
 }
 
 

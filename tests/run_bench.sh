@@ -15,9 +15,11 @@ runs=(
   "+test=frame_errors"
   "+test=idle_wake"
   "+test=mbist"
+  "+test=mbist_faults +state_coupling=1 +param_coupling=2"
   "+test=resets"
   "+test=reset_crossings"
   "+test=resets +verilator+rand+reset+2 +verilator+seed+11"
+  "+test=long_pulses"
 )
 
 for run in "${runs[@]}"; do
