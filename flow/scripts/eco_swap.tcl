@@ -75,13 +75,22 @@ foreach end_name $ends {
         if {$slower eq "" || [get_property $pin slack_max] < $setup_keep} {
             continue
         }
+        # A swap that costs the worst setup slack anywhere is undone, which
+        # keeps the registers that drive a clock gate's enable as they are.
+        set worst_setup [sta::worst_slack_cmd max]
         replace_cell [$inst getName] $slower
+        if {[sta::worst_slack_cmd max] < $worst_setup - 1e-13} {
+            replace_cell [$inst getName] $master
+            puts "eco_swap: [$inst getName] to $slower undone, it costs setup elsewhere"
+            continue
+        }
         incr swaps
         puts [format "eco_swap: %s %s to %s, hold at %s %.1f ps" [$inst getName] $master $slower $end_name \
             [get_property [get_pins $end_name] slack_min]]
     }
 }
 puts "eco_swap: $swaps cells swapped on [llength $ends] endpoints within $hold_target ps of a hold miss"
+
 puts "eco_swap: after, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
