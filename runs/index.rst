@@ -23,6 +23,8 @@ lane after one ECO round    c742601   pcu_lane   GDS           -10.5     -25.1  
 lane after two ECO rounds   7d7a33d   pcu_lane   GDS           -9.9      -22.8     met       0         2      --
 top, first pass             ead59ed   pcu_top    global route  -100.7    -3,563    -27.8     10,300    --     --
 top, second pass            d4d12fd   pcu_top    global route  -39.2     -1,340    -44.4     0         --     --
+rebuild, lane after ECO     8b05452   pcu_lane   GDS           met       0         met       0         0      --
+rebuild, top                8b05452   pcu_top    global route  -3.1      -6.7      repaired  0         --     --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -37,6 +39,7 @@ Records:
 * ``2026-12-22-placement.rst``: the six-lane floorplan, slew over the north lanes, and the CI flow's time.
 * ``2026-12-23-lane-route.rst``: the lane's clock tree, routing, two whole sign-off runs and the ECO between them.
 * ``2026-12-23-top-first-pass.rst``: the decoder's syndrome shares, the top's tree and its global-route overflow.
+* ``2026-12-23-full-pass.rst``: both levels rebuilt on the frozen RTL, the lane's ECO by Vt swaps and its whole sign-off, the top's tree and routing.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

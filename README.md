@@ -13,29 +13,30 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_lane](runs/img/pcu_lane_route.png)
 
-*The routed lane after its ECO: macro row at the far edge, pins on the spine
-edge at the bottom (`runs/2026-12-23-lane-route.rst`).*
+*The routed lane: macro row at the far edge, pins on the spine edge at the
+bottom.*
 
-**Status: not signed off.** The lane is routed to GDS and has had three whole
-`signoff` runs in all three modes; in the last one every check passed except
-setup (-9.9 ps on 3 endpoints) and routing (2 M4 spacings). The top is
-globally routed without overflow and has no GDS yet. The table gives each target against the latest
-measured figure.
+**Status: not signed off.** The RTL is frozen at 8b05452. Both levels were
+rebuilt from a clean checkout of that RTL (`runs/2026-12-23-full-pass.rst`).
+The lane is routed to GDS, has had its ECO and a whole `signoff` run in all
+three modes, and fails only `clocks` and `electrical` there. The top is in
+detailed routing and has no GDS or whole `signoff` run yet. The table gives
+each target against the latest measured figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV | lane: setup -9.9 ps (3 endpoints), hold met at FF, extracted; top: -39.2 ps setup, -44.4 ps hold at global route, estimated | lane: third whole sign-off run, after two ECO rounds (flow of 3355081, ECO script of 7d7a33d); top: second top pass, d4d12fd |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, c742601 |
-| utilisation per lane | 52% | 55.0% routed (51.0% at placement before scan and hold buffers) | first whole lane sign-off run |
-| channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | six-lane placement |
-| outline | 2:1 | 673.92 x 336.96 um, 227,085 um2 | six-lane placement |
-| SLVT share | at most 25% of cells | lane 20.0%, top 24.1% | `make slvt-share PLACED=1`, d3f9257 |
-| MBIST | March C- on every macro at speed, per-macro result through test access | bench run `mbist` passes on RTL and on the lane's netlists; the faulty macro fails it | lane sign-off `faults`, c742601 |
-| scan | 16 chains per level, within 10% | lane 501 to 502 flops, top 218 to 219, assembled 3,224 to 3,231; shift simulation passes on the placed netlists | 3355081 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.94% (VSS); top not measured | first whole lane sign-off run |
-| idle power | at most 15% of full load | not measured | -- |
-| mutants, coverage | 85%; 90% lines and branches | 27 of 30 at both levels; 100% lines, 99.4% branches at both levels | c742601, and the lane's third whole run |
-| flat timing, sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF FAIL (see below); top and flat timing not run on layout | -- |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: met at SS and FF, extracted (+4.3 ps setup before the ECO); top: -3.1 ps setup at global route, estimated | lane: whole sign-off after the swap ECO; top: global route; both on the rebuild of this commit's parents |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core) | `make check-floorplan` on the rebuild |
+| channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | `make check-floorplan` on the rebuild |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on the rebuild |
+| SLVT share | at most 25% of cells | lane 20.0%, top 24.1% on the placed databases; not measured on the final ones | `make slvt-share PLACED=1`, d3f9257 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | bench runs `mbist` and `mbist_faults` pass on RTL; coupling faults that only the descending elements find are reported on exactly their bits; not run on the assembled final netlists | lane sign-off bench |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247 | `make check-floorplan` on the rebuild |
+| static IR drop | lane 1.0%, top 2.0% | lane: see `runs/signoff.csv`; top not measured | lane whole sign-off |
+| idle power | at most 15% of full load | 4.8%, an estimate on the previous layout; not measured on the final netlists | development run of `scripts/idle_power.py` |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | `signoff run --only mutants` after the new bench runs |
+| flat timing, sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF FAIL on `clocks` and `electrical`; top and flat timing not run on layout | -- |
 
 ## What is closed and what is open
 
@@ -43,28 +44,34 @@ Closed:
 
 * The specification (`doc/plan.rst`, `doc/interface.rst`), its review table
   (`doc/design_review.rst`) and the bit-exact reference model (`model/`).
-* The full RTL of both levels, at full size from the first synthesis. The lane
-  count was set to six by the first synthesis (`runs/2026-12-22-first-synthesis.rst`).
-* The top-level testbench with nine runs, passing on RTL at both levels, with
-  mutants at 27 of 30 at both levels, the faulty-macro build failing the
-  `mbist` run, and coverage above 99% of lines and branches.
+* The full RTL of both levels, at full size from the first synthesis, frozen
+  at 8b05452. The lane count was set to six by the first synthesis
+  (`runs/2026-12-22-first-synthesis.rst`).
+* The top-level testbench with twelve runs, passing on RTL at both levels,
+  with coverage above 99% of lines and branches in CI.
 * Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
   both levels, scan stitched by our own script (`doc/scan_map.rst`), the lane's
-  designed clock tree, and the lane routed to GDS.
+  designed clock tree, the lane routed to GDS with an ECO, and the lane's
+  abstract views.
+* In the lane's whole sign-off: slack in every mode, routing, equivalence,
+  LVS, crossings, placement and the grid.
 
-Open (each stands in `signoff/pending` where a check measures it):
+Open (each stands in `signoff/pending`):
 
-* The lane's last misses after two ECO rounds: setup -9.9 ps on the E2
-  brightness products (3 endpoints), which needs an RTL change, and two M4
-  spacing violations at the parameter banks' pins.
-* The lane's utilisation is 55.0% after scan, hold buffers and repair, over
-  the 52% target; the outline is derived again at RTL freeze.
-* The top: detailed routing, GDS, and every layout and timing check of
-  `signoff`. At global route it misses setup by 39.2 ps on the syndrome
-  registers and hold by 44.4 ps at FF.
-* Flat timing, idle power, the four-state reset simulation and the scan shift
-  simulation on final netlists, and MBIST on the assembled netlist.
-* RTL freeze has not been declared.
+* The lane's `clk_en_q` arrives 60 ps after the registers' mean at SS (limit
+  46 ps), and one clock pin has a slew of 97 ps at TT. Its clock chain needs
+  rebuilding in the tree hook.
+* The lane's 16 `scan_out` ports are driven straight by the lockup latches.
+  The buffer must go in at stitching, since the rerouting ECO stopped with
+  DRT-1231.
+* The top: detailed routing, GDS, ECO and its whole `signoff`.
+* Flat timing, idle power, the four-state reset simulation, the scan shift
+  simulation and MBIST on the assembled final netlists.
+* `make signoff` has not been run in full from a clean checkout. Its stages
+  were run one at a time, as recorded in `runs/2026-12-23-full-pass.rst`.
+* `duplicates` lists 105 pairs of similar lines, among them the two fakeram
+  models and the state and parameter bank wrappers. They are left as they are
+  under the RTL freeze.
 
 The figures above come from the runs named in the table; the README itself was
 last updated at the commit that carries it.
