@@ -73,6 +73,22 @@ after its repair setup was at -3.1 ps (TNS -6.7 ps). Detailed routing on 7
 threads went 14,886, 4,031, 3,741, 1,281, 833, 583, 501, 465, 404, 343, 277,
 184 and 165 violations in its first 13 iterations.
 
+From the tenth iteration on, each iteration took 8 to 12 minutes on about two
+threads' worth of work, and the count stopped falling fast. The tenth
+iteration's report puts all but one of its 277 violations in the spine's centre,
+x 290 to 340 um and y 160 to 180 um, among the stream and decoder cells
+(101 end-of-line keep-outs, 59 M2 shorts, 51 spacings), for example::
+
+    violation type: Short
+        srcs: net:u_sensor_input/_0001_ net:u_sensor_input/_0191_
+        bbox = (336.1630, 173.2860) - (336.2270, 173.3040) on Layer M2
+
+The cells there are packed too densely for pin access on M2. The next top
+run needs a lower density at the spine's centre (padding or a partial
+placement blockage on that area) and should be judged by its first routing
+iteration, not run to the end. At 64 iterations the present run cannot end
+in this session.
+
 Not run when this was written: the top's GDS, its ECO and its whole
 ``signoff``, flat timing, the scan shift simulation, the four-state reset
 simulation, idle power and MBIST on the final netlists.

@@ -64,7 +64,10 @@ Open (each stands in `signoff/pending`):
 * The lane's 16 `scan_out` ports are driven straight by the lockup latches.
   The buffer must go in at stitching, since the rerouting ECO stopped with
   DRT-1231.
-* The top: detailed routing, GDS, ECO and its whole `signoff`.
+* The top: detailed routing stalls at about 165 violations, nearly all in the
+  spine's centre where the stream and decoder cells are packed too densely
+  for pin access on M2; the next run lowers the density there. GDS, ECO and
+  the top's whole `signoff` follow.
 * Flat timing, idle power, the four-state reset simulation, the scan shift
   simulation and MBIST on the assembled final netlists.
 * `make signoff` has not been run in full from a clean checkout. Its stages
