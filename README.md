@@ -13,8 +13,9 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_lane](runs/img/pcu_lane_route.png)
 
-*The routed lane: macro row at the far edge, pins on the spine edge at the
-bottom.*
+*The routed lane after its ECO, from the rebuild on the frozen RTL
+(`runs/2026-12-23-full-pass.rst`): macro row at the far edge, pins on the
+spine edge at the bottom.*
 
 **Status: not signed off.** The RTL is frozen at 8b05452. Both levels were
 rebuilt from a clean checkout of that RTL (`runs/2026-12-23-full-pass.rst`).
