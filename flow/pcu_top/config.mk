@@ -58,7 +58,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the stream and decoder cells packed the spine's centre so tightly
+# that detailed routing could not reach their M2 pins (about 165 shorts and
+# end-of-line keep-outs there after 13 iterations). The top has room to
+# spare outside the spine's centre, so it is placed looser and every
+# movable cell keeps one free site on each side (top_place_padding.tcl).
+export PLACE_DENSITY = 0.45
+export PRE_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/top_place_padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCU_ROOT)/flow/scripts/place_check.tcl
 

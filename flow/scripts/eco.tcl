@@ -52,6 +52,7 @@ set window [expr {0.05 * [sta::time_ui_sta [get_property [get_clocks clk] period
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 
 proc port_clock_offset {pin means} {
+    sta::worst_slack_cmd max
     set worst 0.0
     dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
         set offset [expr {$time - [dict get $means $corner]}]

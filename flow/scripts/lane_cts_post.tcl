@@ -136,10 +136,86 @@ foreach name [dict keys $::bank_clock_nets] {
         [get_property $pin arrival_max_rise]]
 }
 
+# Entry gate enable register
+# The builder balances clk_en_q against the gated trees below the entry
+# gate, so it hangs at the end of a chain of single-load buffers and
+# arrives later than the registers' mean. It moves up that chain to the
+# net that brings it nearest the mean at every corner, and the buffers
+# left without a load go.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The stage loads the SDC that placement wrote, which leaves out the
+# arrival procedures that our SDC sources.
+source /opt/signoff/sdc.tcl
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+
+proc enable_offset {pin means} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk]} {
+        error "lane_cts_post: no clk arrival at [get_full_name $pin]"
+    }
+    set worst 0.0
+    dict for {corner time} [dict get $arrivals clk] {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+set enable_inst [$block findInst {clk_en_q$_DFF_P_}]
+if {$enable_inst eq "NULL"} {
+    error "lane_cts_post: no clk_en_q register"
+}
+set enable_pin [$enable_inst findITerm CLK]
+set enable_sta [get_pins {clk_en_q$_DFF_P_/CLK}]
+set built [$enable_pin getNet]
+set candidates {}
+set net $built
+while {$net ne "NULL"} {
+    lappend candidates $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+
+set best $built
+set best_offset [enable_offset $enable_sta $clock_means]
+set built_offset $best_offset
+foreach net [lrange $candidates 1 end] {
+    $enable_pin disconnect
+    $enable_pin connect $net
+    estimate_parasitics -placement
+    set offset [enable_offset $enable_sta $clock_means]
+    if {abs($offset) < abs($best_offset)} {
+        set best $net
+        set best_offset $offset
+    }
+}
+$enable_pin disconnect
+$enable_pin connect $best
+set old $built
+while {$old ne $best && [$old getITermCount] == 1} {
+    set buffer [[$old getFirstOutput] getInst]
+    set next [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $next
+}
+estimate_parasitics -placement
+puts [format "lane_cts_post: clk_en_q from %+.1f to %+.1f ps of the registers' mean, %d nets up its chain of %d" \
+    [expr {$built_offset * 1e12}] [expr {[enable_offset $enable_sta $clock_means] * 1e12}] \
+    [lsearch $candidates $best] [llength $candidates]]
+
 # Port budgets
 # The budgets count from the mean register arrival, which exists only now,
 # so the constraints are read again before repair.
-set ::clock_tree_built 1
 source $::env(PCU_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

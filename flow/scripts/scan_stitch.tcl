@@ -214,7 +214,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set lockup "scan_lockup_$chain"
         set latch [odb::dbInst_create $block $lockup_master $lockup]
         [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-        [$latch findITerm Q] connect $out_net
+
+        # The port was tied in synthesis, so port buffering passed it by.
+        # The latch drives the port through a buffer of its own.
+        set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_net_$chain"]
+        [$latch findITerm Q] connect $latch_net
+        [$port_buffer findITerm A] connect $latch_net
+        [$port_buffer findITerm Y] connect $out_net
 
         set pin_x [lindex [scan_centre $scan_out] 0]
         set row_y [lindex $row_levels [expr {$chain % 2}]]
@@ -234,6 +241,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $latch setOrient [$row getOrient]
         $latch setLocation $x [lindex $origin 1]
         $latch setPlacementStatus PLACED
+        $port_buffer setOrient [$row getOrient]
+        $port_buffer setLocation [expr {$x + [$lockup_master getWidth]}] [lindex $origin 1]
+        $port_buffer setPlacementStatus PLACED
         lassign [scan_centre $latch] x y
         [$latch findITerm D] connect [scan_isolate $block $buffer_master $net $driver $x $y $hop_limit]
         incr wire [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
