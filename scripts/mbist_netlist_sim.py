@@ -22,6 +22,8 @@ BENCH = ROOT / "tb/pcu_tb.sv"
 LANES = 6
 # Flops and memories start random, from a fixed seed so that a repeat gives the same run.
 RUN = ["+test=mbist", "+period_ns=0.919", "+verilator+rand+reset+2", "+verilator+seed+7"]
+# Light optimisation, since the models compile for minutes and run for seconds
+OPTIMISE = ["OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O1"]
 
 # Each lane's start pulse, done and fail bits at its ports, seen on the lane's
 # clk. The bench reads the top's result register through the test port, which
@@ -112,13 +114,11 @@ def netlists(args, folder):
 def cell_models(netlists, folder):
     """Two-state models of the netlists' cells, from the kit's Liberty, with no delay.
 
-    The kit's own Verilog models are UDP tables, which Verilator evaluates in
-    its active region, and they need a clock-to-Q delay against races behind
-    the clock gates; for one lane that gives 179 MB of C++, and the whole
-    design did not compile in hours. These flops are plain non-blocking
-    always blocks, and Verilator settles every gated or buffered clock before
-    its NBA region, so a register behind a gate samples its driver's old value
-    without any delay.
+    The kit's own Verilog models are UDP tables with timing checks, and they
+    need a clock-to-Q delay against races behind the clock gates. These flops
+    are plain non-blocking always blocks, and Verilator settles every gated or
+    buffered clock before its NBA region, so a register behind a gate or a
+    tree buffer samples its driver's old value without any delay.
     """
     cells = set()
     for netlist in netlists.values():
@@ -132,21 +132,56 @@ def cell_models(netlists, folder):
     return models
 
 
-def faulty_macro(netlists, lane, bank, folder):
+MODULE = re.compile(r"^\s*module\s+(\\\S+|\w+)(.*?)^\s*endmodule\b", flags=re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+\s|\w+)\s*\(", flags=re.M)
+KEYWORDS = ("module", "input", "output", "inout", "wire", "reg", "assign")
+
+
+def instances(netlist, top, kind):
+    """Paths below module 'top' of every instance of module 'kind', joined by dots as %m gives them.
+
+    The synthesised netlists keep the units as modules, and the flow's
+    netlists are flat with '/' inside the instance names, so both kinds
+    are walked alike.
+    """
+    modules = {}
+    for match in MODULE.finditer(netlist.read_text()):
+        modules[match.group(1).lstrip("\\")] = [(child.lstrip("\\"), name.strip().lstrip("\\"))
+                                              for child, name in INSTANCE.findall(match.group(2))
+                                              if child not in KEYWORDS]
+    if top not in modules:
+        raise Failed(f"{netlist.name} defines no module {top}")
+    found = []
+
+    def walk(module, prefix):
+        for child, name in modules[module]:
+            if child == kind:
+                found.append(prefix + name)
+            elif child in modules:
+                walk(child, f"{prefix}{name}.")
+
+    walk(top, "")
+    return found
+
+
+def layout(netlists):
+    """Paths of the lanes in the top and of the state bank macros in the lane, once the macro counts are checked."""
+    lanes = instances(netlists["top"], "pcu_top", "pcu_lane")
+    state = instances(netlists["lane"], "pcu_lane", "fakeram_256x128")
+    param = instances(netlists["lane"], "pcu_lane", "fakeram_256x64")
+    if len(lanes) != LANES or len(state) != 4 or len(param) != 4:
+        raise Failed(f"the netlists hold {len(lanes)} lanes with {len(state)} state and {len(param)} parameter "
+                     f"bank macros, not {LANES} lanes with 4 of each")
+    return lanes, state
+
+
+def faulty_macro(lanes, banks, lane, bank, folder):
     """A copy of the faulty model whose stuck bit sits in state bank 'bank' of lane 'lane' alone."""
-    top = netlists["top"].read_text()
-    instances = [name.strip().lstrip("\\") for name in
-                 re.findall(r"^\s*pcu_lane\s+(\\\S+ |\w+)\s*\(", top, flags=re.M)]
-    if len(instances) != LANES:
-        raise Failed(f"the top netlist holds {len(instances)} pcu_lane instances, not {LANES}")
-    lane_instance = [name for name in instances if re.search(rf"\[{lane}\]", name)]
-    macros = [name.strip().lstrip("\\") for name in re.findall(
-        rf"^\s*fakeram_256x128\s+(\\\S*state_bank{bank}\S* |\w*state_bank{bank}\w*)\s*\(",
-        netlists["lane"].read_text(), flags=re.M)]
+    lane_instance = [name for name in lanes if name.endswith(f"[{lane}].u_lane")]
+    macros = [name for name in banks if re.search(rf"state_bank{bank}(?!\w)", name)]
     if len(lane_instance) != 1 or len(macros) != 1:
         raise Failed(f"no single instance of lane {lane} ({lane_instance}) or state bank {bank} ({macros})")
 
-    # Hierarchical names in %m keep the escaped names' text and join them by dots.
     path = f"{lane_instance[0]}.{macros[0]}"
     model = folder / "fakeram_256x128_faulty.v"
     text, count = re.subn(r'(parameter\s+STUCK_INSTANCE\s*=\s*)"[^"]*"', lambda match: f'{match.group(1)}"{path}"',
@@ -163,29 +198,54 @@ def simulate(name, sources, args, folder):
     build = folder / name
     program = build / "pcu_tb"
     program.unlink(missing_ok=True)
-    seconds, megabytes = step(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                               "--timescale", "1ns/1ps", "--top-module", "pcu_tb", "--build-jobs", str(args.jobs),
+
+    # Verilator exits before the compiler starts, so that their memory does not add up.
+    seconds, megabytes = step(["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint",
+                               "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "pcu_tb", "-j", str(args.jobs),
                                "-Mdir", str(build), "-o", "pcu_tb", *map(str, sources)],
-                              folder / f"{name}_build.log", args.timeout * 60)
-    print(f"{name}: build {seconds / 60:.1f} min, peak {megabytes / 1024:.1f} GB")
+                              folder / f"{name}_verilate.log", args.timeout * 60)
+    print(f"{name}: verilate {seconds / 60:.1f} min, peak {megabytes / 1024:.1f} GB")
+    seconds, megabytes = step(["make", "-C", str(build), "-f", "Vpcu_tb.mk", "-j", str(args.jobs), *OPTIMISE],
+                              folder / f"{name}_compile.log", args.timeout * 60)
+    print(f"{name}: compile {seconds / 60:.1f} min, peak {megabytes / 1024:.1f} GB")
     if not program.is_file():
-        raise Failed(f"verilator wrote no {program}")
+        raise Failed(f"the build wrote no {program}")
+
     log = folder / f"{name}_run.log"
     seconds, megabytes = step([str(program), *RUN], log, args.timeout * 60)
     print(f"{name}: run {seconds / 60:.1f} min, peak {megabytes / 1024:.1f} GB")
     return log.read_text(errors="replace").splitlines()
 
 
-def probes(lines, name):
-    """(lane path, cycles, fail bits) of every done that a lane probe saw."""
+PROBE_LINE = r"MBIST_PROBE pcu_tb\.dut\.(\S+)\.probe done (\d+) cycles after start, fail ([01]{8})"
+
+
+def probes(lines, name, lanes):
+    """(lane path, cycles, fail bits) of every done that a lane probe saw; every lane must end every run."""
     found = []
     for line in lines:
-        match = re.match(r"MBIST_PROBE (\S+)\.probe done (\d+) cycles after start, fail ([01]{8})$", line)
+        match = re.fullmatch(PROBE_LINE, line)
         if match:
             found.append((match.group(1), int(match.group(2)), match.group(3)))
-    if not found or len(found) % LANES:
-        raise Failed(f"{name}: the lane probes saw {len(found)} runs end, not a multiple of {LANES}")
+    runs = len(found) // LANES
+    ends = [path for path, _, _ in found]
+    if not found or any(ends.count(lane) != runs for lane in lanes):
+        raise Failed(f"{name}: the lane probes saw {len(found)} ends of a run, "
+                     f"not the same number in each of {LANES} lanes")
     return found
+
+
+# Lines that a run of the mbist test can print, the faulty run's errors apart
+OUTPUT = (r"run mbist from \S+, clk [\d.]+ ns, ta_tck [\d.]+ ns", PROBE_LINE,
+          r"MBIST done seen \d+ cycles after the start's update", r"BENCH PASS", r"- .*")
+FAILURE_OUTPUT = (r"ERROR at [\d.]+ ns: .*", r"\(\d+ checks had failed before, the first: .*\)", r"BENCH FAIL: .*")
+
+
+def unexpected(lines, name, patterns):
+    """Every line of a run must be one that the check knows."""
+    for line in lines:
+        if line.strip() and not any(re.fullmatch(pattern, line) for pattern in patterns):
+            raise Failed(f"{name}: unexpected line in the run's output: {line}")
 
 
 def main():
@@ -194,7 +254,7 @@ def main():
     parser.add_argument("--top", default=f"{TOP_RESULTS}/6_final.v", help="top netlist (.v) or database (.odb)")
     parser.add_argument("--faulty-lane", type=int, default=3, help="lane of the faulty macro")
     parser.add_argument("--faulty-bank", type=int, default=1, help="state bank of the faulty macro")
-    parser.add_argument("--jobs", type=int, default=4, help="compiler jobs")
+    parser.add_argument("--jobs", type=int, default=2, help="Verilator and compiler jobs")
     parser.add_argument("--timeout", type=float, default=120, help="minutes allowed for each build and run")
     parser.add_argument("--out", default="build/checks/mbist_netlist")
     args = parser.parse_args()
@@ -209,6 +269,7 @@ def main():
             if not path.is_file():
                 raise Failed(f"no {path.relative_to(ROOT)}")
         found = netlists(args, folder)
+        lanes, banks = layout(found)
         cells = cell_models(found, folder)
         probe = folder / "mbist_netlist_probe.sv"
         probe.write_text(PROBE)
@@ -218,10 +279,11 @@ def main():
         lines = simulate("plain", [*(ROOT / model for model in BANK_MODELS), *design], args, folder)
         if "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
             raise Failed(f"the mbist run fails on the plain models: {last_lines(folder / 'plain_run.log')}")
+        unexpected(lines, "plain", OUTPUT)
         seen = [line for line in lines if line.startswith("MBIST done seen ")]
         if not seen:
             raise Failed("the mbist run printed no 'MBIST done seen' line")
-        ends = probes(lines, "plain")
+        ends = probes(lines, "plain", lanes)
         failing = [(path, bits) for path, _, bits in ends if bits != "0" * 8]
         if failing:
             raise Failed(f"lane fail bits set on the plain models: {failing}")
@@ -232,12 +294,13 @@ def main():
               f"the bench: {seen[0]}")
 
         # One macro with a stuck bit: exactly its fail bit, in every run
-        model, lane_instance, path = faulty_macro(found, args.faulty_lane, args.faulty_bank, folder)
+        model, lane_instance, path = faulty_macro(lanes, banks, args.faulty_lane, args.faulty_bank, folder)
         lines = simulate("faulty", [model, ROOT / BANK_MODELS[1], *design], args, folder)
+        unexpected(lines, "faulty", OUTPUT + FAILURE_OUTPUT)
         want = f" lane {args.faulty_lane} state bank {args.faulty_bank};"
         errors = [line for line in lines if line.startswith("ERROR")]
         reports = [line.split("MBIST fails on", 1)[1] for line in errors if "MBIST fails on" in line]
-        ends = probes(lines, "faulty")
+        ends = probes(lines, "faulty", lanes)
         if "BENCH PASS" in lines or not any(line.startswith("BENCH FAIL") for line in lines):
             raise Failed(f"the mbist run passes with a stuck bit in {path}")
         if len(reports) != len(ends) // LANES or any(report != want for report in reports):
@@ -246,7 +309,7 @@ def main():
         if any("not a completed run" in line for line in errors):
             raise Failed(f"with a stuck bit in {path} an MBIST run did not complete")
         for lane_path, _, bits in ends:
-            want_bits = f"{1 << args.faulty_bank:08b}" if lane_path.endswith(f".{lane_instance}") else "0" * 8
+            want_bits = f"{1 << args.faulty_bank:08b}" if lane_path == lane_instance else "0" * 8
             if bits != want_bits:
                 raise Failed(f"with a stuck bit in {path} the probe of {lane_path} shows fail {bits}, not {want_bits}")
         print(f"faulty: stuck bit in {path}; the bench fails with fail bit {expected} alone in each of its "
