@@ -70,13 +70,14 @@ lane-final: lane-route
 	$(LANE_ORFS) SIGNOFF_MODE=all finish
 
 # ECO on the routed lane, timed with sign-off's own extraction. The lane's
-# last misses are hold by a few ps, which Vt swaps on the same footprint
-# mend without new wires (eco_swap.tcl); the rerouting ECO (eco.tcl) met
-# DRT-1231 in its third routing iteration here. The final report and GDS
+# last misses are hold, slew and clock pin slew by a few ps, which Vt swaps
+# on the same footprint mend without new wires (eco_swap.tcl); the
+# rerouting ECO (eco.tcl) met DRT-1231 in its third routing iteration here.
+# The typical corner is loaded for the clock pin slew. The final report and GDS
 # are then made again from its database.
 lane-eco: lane-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_lane.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_lane
-	$(LANE_ORFS) SIGNOFF_MODE=all PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_lane/parasitics run \
+	$(LANE_ORFS) SIGNOFF_MODE=all CORNERS='slow fast typical' PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_lane/parasitics run \
 	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap
 	$(LANE_ORFS) SIGNOFF_MODE=all do-6_report do-gds
 

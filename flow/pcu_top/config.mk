@@ -82,6 +82,9 @@ export PCU_SDC_FILE = $(SDC_FILE)
 # The spine needs the upper layers' full track count (top_fastroute.tcl).
 export FASTROUTE_TCL = $(PCU_ROOT)/flow/scripts/top_fastroute.tcl
 
+# The netlist for sign-off is written in the final report stage.
+export PRE_FINAL_REPORT_TCL = $(PCU_ROOT)/flow/scripts/net_names.tcl
+
 # The lane's GDS is merged from the lane's own run once it exists; until
 # then the lane stays an abstract in the top's GDS.
 LANE_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)

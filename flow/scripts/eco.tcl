@@ -204,9 +204,14 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 # launches and hold at its own inputs keep the added delay plus the margin.
 set skew_margin 5.0
 set skew_buffers 0
-set skew_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0]
-foreach path_end $skew_ends {
-    set data_pin [$path_end pin]
+# A new buffer invalidates the timer's path objects, so the endpoints are
+# kept by name.
+set skew_ends {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend skew_ends [get_full_name [$path_end pin]]
+}
+foreach end_name $skew_ends {
+    set data_pin [get_pins $end_name]
     set register [get_cells -of_objects $data_pin]
     set clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"]
     if {[llength $clock_pin] != 1} {

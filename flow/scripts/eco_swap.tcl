@@ -12,9 +12,11 @@ set_propagated_clock [all_clocks]
 set parasitics $::env(PCU_ECO_PARASITICS)
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
+read_spef -corner typical $parasitics/TT.spef
 puts "eco_swap: before, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 set db [ord::get_db]
+set block [ord::get_db_block]
 set hold_target 3.0
 set setup_keep 10.0
 
@@ -90,6 +92,122 @@ foreach end_name $ends {
     }
 }
 puts "eco_swap: $swaps cells swapped on [llength $ends] endpoints within $hold_target ps of a hold miss"
+
+# Slew
+# A net whose loads see more than the slew limit gets a driver one step
+# faster of the same footprint, and keeps it only if setup and hold stay.
+proc faster_master {db name} {
+    if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base vt]} {
+        set next [expr {$vt eq "R" ? "L" : "SL"}]
+        if {[$db findMaster $base$next] ne "NULL"} {
+            return $base$next
+        }
+    }
+    return ""
+}
+
+proc slew_violators {} {
+    set violators {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 4
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend violators $pin
+        }
+    }
+    if {[llength $violators] != [sta::max_slew_violation_count]} {
+        error "eco_swap: read [llength $violators] slew violators, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $violators
+}
+
+set slew_swaps 0
+set slew_drivers {}
+foreach pin_name [slew_violators] {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $slew_drivers [[$driver getInst] getName]] < 0} {
+        lappend slew_drivers [[$driver getInst] getName]
+    }
+}
+foreach name $slew_drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set faster [faster_master $db $master]
+    if {$faster eq ""} {
+        puts "eco_swap: slew driver $name ($master) has no faster twin"
+        continue
+    }
+    set count [sta::max_slew_violation_count]
+    set worst_setup [sta::worst_slack_cmd max]
+    set worst_hold [sta::worst_slack_cmd min]
+    replace_cell $name $faster
+    if {[sta::max_slew_violation_count] >= $count || [sta::worst_slack_cmd max] < $worst_setup - 1e-13 \
+            || [sta::worst_slack_cmd min] < min($worst_hold, $hold_target * 1e-12)} {
+        replace_cell $name $master
+        puts "eco_swap: slew driver $name to $faster undone"
+        continue
+    }
+    incr slew_swaps
+    puts "eco_swap: slew driver $name $master to $faster, [sta::max_slew_violation_count] slew violators left"
+}
+puts "eco_swap: $slew_swaps slew drivers swapped, [sta::max_slew_violation_count] slew violators left"
+
+# Clock pin slew
+# Sign-off holds the slew at every register clock pin to 60 ps at the
+# typical corner. A pin over 58 ps there gets its leaf buffer one step
+# faster, kept only if the pin's slew falls and setup and hold stay.
+set clock_slew_limit 58.0
+
+proc clock_pin_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 2 $pin
+    set report [sta::redirect_string_end]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $report -> rise fall]} {
+        error "eco_swap: no typical slew read at [get_full_name $pin]: $report"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+set clock_pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock == 1"]
+set slow_clock_pins {}
+foreach pin $clock_pins {
+    set slew [clock_pin_slew $pin]
+    if {$slew > $clock_slew_limit} {
+        lappend slow_clock_pins [get_full_name $pin] $slew
+    }
+}
+puts "eco_swap: [expr {[llength $slow_clock_pins] / 2}] of [llength $clock_pins] register clock pins over $clock_slew_limit ps at TT"
+set clock_swaps 0
+foreach {pin_name slew} $slow_clock_pins {
+    set pin [get_pins $pin_name]
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set name [[$driver getInst] getName]
+    set master [[[$driver getInst] getMaster] getName]
+    set faster [faster_master $db $master]
+    if {$faster eq ""} {
+        puts "eco_swap: clock driver $name ($master) has no faster twin"
+        continue
+    }
+    set before [clock_pin_slew $pin]
+    set worst_setup [sta::worst_slack_cmd max]
+    set worst_hold [sta::worst_slack_cmd min]
+    replace_cell $name $faster
+    set after [clock_pin_slew $pin]
+    if {$after >= $before || [sta::worst_slack_cmd max] < min($worst_setup, 0.0) - 1e-13 \
+            || [sta::worst_slack_cmd min] < min($worst_hold, $hold_target * 1e-12)} {
+        replace_cell $name $master
+        puts "eco_swap: clock driver $name to $faster undone"
+        continue
+    }
+    incr clock_swaps
+    puts [format "eco_swap: clock driver %s %s to %s, slew at %s from %.1f to %.1f ps at TT" $name $master $faster $pin_name $before $after]
+}
+puts "eco_swap: $clock_swaps clock drivers swapped"
 
 puts "eco_swap: after, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
