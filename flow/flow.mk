@@ -72,8 +72,9 @@ lane-final: lane-route
 # ECO on the routed lane, timed with sign-off's own extraction. The lane's
 # last misses are hold, slew and clock pin slew by a few ps, which Vt swaps
 # on the same footprint mend without new wires (eco_swap.tcl); the
-# rerouting ECO (eco.tcl) met DRT-1231 in its third routing iteration here.
-# The typical corner is loaded for the clock pin slew. The final report and GDS
+# rerouting ECO (eco.tcl) met DRT-1231 in its third routing iteration here,
+# and so did a two-net reroute for one clock pin's buffer. The typical
+# corner is loaded for the clock pin slew. The final report and GDS
 # are then made again from its database.
 lane-eco: lane-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_lane.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_lane
