@@ -52,7 +52,7 @@ reason = "test access reset pin, asserted asynchronously and released through u_
 # clk to ta_tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_done"]
+from = ["u_mbist_sched.done"]
 reason = "MBIST done level, synchronised by u_tap/u_sync_mbist_done"
 
 [[crossing]]
@@ -62,30 +62,30 @@ reason = "main-in-reset level, synchronised by u_tap/u_sync_main_in_reset so tha
 
 [[crossing]]
 scheme = "qualified"
-from = ["mbist_fail"]
+from = ["u_mbist_sched.fail"]
 reason = "fail bits are sticky until the next start and are copied on the rise of the synchronised done"
 
 [[crossing]]
 scheme = "other"
-from = ["status_snapshot", "drops_snapshot"]
+from = ["u_status.status_snapshot", "u_status.drops_snapshot"]
 reason = "the snapshot changes only on a rising synchronised request and then holds, and test access captures it in a later Capture-DR state, more than two ta_tck periods after the request"
 
 # ta_tck to clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_request"]
+from = ["u_tap.mbist_request"]
 reason = "MBIST start request, one ta_tck period high, synchronised by u_mbist_sched/u_sync_mbist_request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["snapshot_request"]
+from = ["u_tap.snapshot_request"]
 reason = "status snapshot request level, synchronised by u_status/u_sync_snapshot_request"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped and stitched by our own odb script after synthesis"
+reason = "scan flops are swapped and stitched by our own odb script after synthesis; the lanes' scan_in pins, tied low in synthesis, are rewired onto the chains and held low here as in synthesis"
 
 # The faulty macro model holds one cell of state bank 2 at 1 in every lane,
 # so March C- must report that bank in the mbist run.

@@ -195,6 +195,11 @@ if {[info exists ::env(PCU_ECO_REROUTE)]} {
     }
 }
 
+# Slew and capacitance
+# With sign-off's extraction, long nets at the top's edges and across the
+# spine miss the slew limit, so the design rules are mended first.
+repair_design
+
 # Setup, then hold, without moves that rewire existing cells
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
