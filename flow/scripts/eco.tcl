@@ -223,6 +223,11 @@ foreach end_name $skew_ends {
         continue
     }
     set name [get_full_name $register]
+
+    # Port registers stay within the port window of the mean.
+    if {[dict exists $port_registers $name]} {
+        continue
+    }
     for {set step 0} {$step < 3} {incr step} {
         set slack [get_property $data_pin slack_max]
         if {$slack >= $skew_margin} {

@@ -11,33 +11,38 @@ pulse. It is built as six hardened lane partitions (`pcu_lane`, 1,024 wells and
 8 SRAM macros each) around a top (`pcu_top`) with the stream input, the
 configuration decoder, the record merge, MBIST and test access.
 
-![Routed pcu_lane](runs/img/pcu_lane_route.png)
+![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed lane after its ECO, from the rebuild on the frozen RTL
-(`runs/2026-12-23-full-pass.rst`): macro row at the far edge, pins on the
-spine edge at the bottom.*
+*The routed top after its first ECO round, from the second rebuild
+(`runs/2026-12-23-second-rebuild.rst`): six lanes in two rows on either side of
+the spine, the sensor stream entering on the north edge and the records
+leaving on the south edge, on M7 over the lanes.*
 
 **Status: not signed off.** The RTL is frozen at 8b05452. Both levels were
-rebuilt from a clean checkout of that RTL (`runs/2026-12-23-full-pass.rst`).
-The lane is routed to GDS, has had its ECO and a whole `signoff` run in all
-three modes, and fails only `clocks` and `electrical` there. The top is in
-detailed routing and has no GDS or whole `signoff` run yet. The table gives
-each target against the latest measured figure.
+rebuilt from a clean checkout of that RTL with the flow of 8bbcad6 and the
+ECO scripts of 3f6337d (`runs/2026-12-23-second-rebuild.rst`). Both levels
+are routed to GDS with no routing violations and have had their ECOs and a
+whole `signoff` run in all three modes. The lane fails only `clocks`, on one
+register clock pin's slew at TT. The top fails `electrical`, `slack` (hold),
+`clocks`, `macros`, `ir` and `rtl`, as listed below. The table gives each target
+against the latest measured figure.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: met, setup +4.3 ps at SS, hold +3.9 ps at FF, extracted; top: -3.1 ps setup at global route, estimated | lane: whole sign-off after the swap ECO; top: global route; both on the rebuild of this commit's parents |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +6.7 ps at SS, hold +3.6 ps at FF; top: setup met, hold -30.6 ps at FF (149 endpoints, sensor inputs) | whole sign-off of each level after its ECO |
+| flat timing | every mode, extracted parasitics | func and mbist: setup -19.4 ps at SS, hold -16.3 ps at FF; shift: hold -23.9 ps at FF; 3,660 drivers without parasitics | `make flat-timing` on the final netlists |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core) | `make check-floorplan` on the rebuild |
-| channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | `make check-floorplan` on the rebuild |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on the rebuild |
-| SLVT share | at most 25% of cells | lane 20.0%, top 24.1% on the placed databases; not measured on the final ones | `make slvt-share PLACED=1`, d3f9257 |
-| MBIST | March C- on every macro at speed, per-macro result through test access | bench runs `mbist` and `mbist_faults` pass on RTL; coupling faults that only the descending elements find are reported on exactly their bits; not run on the assembled final netlists | lane sign-off bench |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247 | `make check-floorplan` on the rebuild |
-| static IR drop | lane 1.0%, top 2.0% | lane: passed (figure in `runs/signoff.csv`); top not measured | lane whole sign-off |
-| idle power | at most 15% of full load | 4.8%, an estimate on the previous layout; not measured on the final netlists | development run of `scripts/idle_power.py` |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | `signoff run --only mutants` after the new bench runs |
-| flat timing, sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF FAIL on `clocks` and `electrical`; top and flat timing not run on layout | -- |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core) | `make check-floorplan` on the first rebuild |
+| channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | `make check-floorplan` on the first rebuild |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on the first rebuild |
+| SLVT share | at most 25% of cells | lane 18.6%, top 17.7%, whole design 18.5% | `make slvt-share` on the final netlists |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit alone | `make mbist-netlist` |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247; shift through every lane chain passes | scan stitcher; `scan_shift_sim.py` on the lane's final netlist |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on the final netlists |
+| static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
+| idle power | at most 15% of full load | 4.8%, an estimate on an earlier layout; see the record for the final netlists | `scripts/idle_power.py` |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | lane sign-off; `signoff run --only mutants` |
+| sign-off | SIGNOFF PASS in every mode | lane: open on `clocks`; top: FAIL | whole sign-off of each level |
 
 ## What is closed and what is open
 
@@ -47,35 +52,46 @@ Closed:
   (`doc/design_review.rst`) and the bit-exact reference model (`model/`).
 * The full RTL of both levels, at full size from the first synthesis, frozen
   at 8b05452. The lane count was set to six by the first synthesis
-  (`runs/2026-12-22-first-synthesis.rst`).
+  (`runs/2026-12-22-first-synthesis.rst`), so the design holds 48 macros.
 * The top-level testbench with twelve runs, passing on RTL at both levels,
   with coverage above 99% of lines and branches in CI.
 * Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
-  both levels, scan stitched by our own script (`doc/scan_map.rst`), the lane's
-  designed clock tree, the lane routed to GDS with an ECO, and the lane's
+  both levels, scan stitched by our own script with buffered `scan_out` ports
+  (`doc/scan_map.rst`), the lane's designed clock tree with `clk_en_q` on the
+  registers' mean, both levels routed to GDS with ECOs, and the lane's
   abstract views.
-* In the lane's whole sign-off: slack in every mode, routing, equivalence,
-  LVS, crossings, placement and the grid.
+* In the lane's whole sign-off, every check but `clocks`. In the top's,
+  among others `lvs`, `parasitics`, `corners`, `grid`, and, with the
+  configuration of this commit, `crossings` and `equiv`.
+* MBIST on every macro of the assembled final netlists, the four-state reset
+  simulation, the SLVT share, and the scan shift through every lane chain.
 
 Open (each stands in `signoff/pending`):
 
-* The lane's `clk_en_q` arrives 60 ps after the registers' mean at SS (limit
-  46 ps), and one clock pin has a slew of 97 ps at TT. Its clock chain needs
-  rebuilding in the tree hook.
-* The lane's 16 `scan_out` ports are driven straight by the lockup latches.
-  The buffer must go in at stitching, since the rerouting ECO stopped with
-  DRT-1231.
-* The top: detailed routing stalls at about 165 violations, nearly all in the
-  spine's centre where the stream and decoder cells are packed too densely
-  for pin access on M2; the next run lowers the density there. GDS, ECO and
-  the top's whole `signoff` follow.
-* Flat timing, idle power, the four-state reset simulation, the scan shift
-  simulation and MBIST on the assembled final netlists.
+* Lane: one register clock pin's slew at TT, 61.8 ps against 60. The
+  register sits 95 um from its leaf buffer. A buffer at the pin with a
+  two-net reroute stopped in detailed routing (DRT-1231), so the fix belongs
+  in the tree hook.
+* Top: hold at the sensor inputs at FF (-30.6 ps, 149 endpoints), where the
+  port registers' branch arrives 63 ps after the reference register at FF
+  although it is balanced at SS; slew over 320 ps on 169 pins at SS; the
+  lane's LEF in the top's database comes from the globally routed lane and
+  differs from the final one in implant-layer obstructions; static IR drop
+  of 3.9% against 2% at the east lanes; clock pin slew up to 227 ps at TT
+  on decoder leaves that span up to 172 um; 796 skid registers whose next
+  state the `rtl` check finds different from the RTL, although the netlist
+  is equivalent to its synthesis. A second ECO
+  round (slew repair first, in `func` mode) was running when this was
+  written; the port registers' branch needs balancing at FF in the tree hook.
+* Flat timing misses setup by 19.4 ps at SS and hold by 23.9 ps at FF, and
+  3,660 drivers read no parasitics there, which is not yet explained.
+* Idle power and the scan shift through the top's chains on the final
+  netlists.
 * `make signoff` has not been run in full from a clean checkout. Its stages
-  were run one at a time, as recorded in `runs/2026-12-23-full-pass.rst`.
-* `duplicates` lists 105 pairs of similar lines, among them the two fakeram
-  models and the state and parameter bank wrappers. They are left as they are
-  under the RTL freeze.
+  were run one at a time, as recorded in the run records.
+* `duplicates` lists about a hundred pairs of similar lines, among them the
+  two fakeram models and the state and parameter bank wrappers. They are left
+  as they are under the RTL freeze.
 
 The figures above come from the runs named in the table; the README itself was
 last updated at the commit that carries it.
