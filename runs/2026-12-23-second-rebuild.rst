@@ -73,3 +73,114 @@ detailed routing on a pin that was not touched::
 
 That step is not in the flow. The register needs a nearer leaf in the tree
 hook, and the miss stands in ``signoff/pending``.
+
+Top
+---
+
+The top was synthesised and placed against the placed lane's views and took
+its tree and routing from the globally routed lane's views. Placement ended
+at +16.3 ps with estimated parasitics. The tree hooks balanced the six lane
+clock pins within 9.7 ps (272.9 to 282.6 ps at SS) and put the top's
+registers' mean at 669.9 ps, against a lane insertion of 402.2 ps. Global
+routing had no overflow and left -6.4 ps after repair.
+
+Detailed routing took 68 minutes on 7 threads and ended clean. With the
+looser placement the spine's centre no longer stalled the router:
+
+==========  ================================================================
+run         violations by iteration
+==========  ================================================================
+first       14,886, 4,031, 3,741, 1,281, 833, 583, 501, 465, 404, 343, 277,
+            184, 165, 67, stopped at the session's end
+this one    10,951, 1,853, 1,202, 101, 25, 23, 12, 12, 1 (ten times), 0
+==========  ================================================================
+
+The first ECO round (``eco.tcl``, the flow's combined mode) stopped twice
+before it ran through. Sign-off's extraction found 27 clock trunk nets
+without parasitics, because the tree hooks name each trunk and delay buffer
+after the net it drives, and a Verilog module holds both in one name space.
+The final report stage now renames such nets (``net_names.tcl``, 28 nets).
+Then OpenSTA aborted in the useful-skew step, which reused path objects after
+inserting a buffer; the step now keeps its endpoints by name. The round went
+from -68.6 ps setup and -34.0 ps hold to -39.8 ps setup in the combined mode
+(scan paths timed at 919 ps, which sign-off times at 100 MHz) with 377 hold
+buffers, 864 cells new or resized and 5,988 nets routed again, 4,904 of them
+beside changed cells. Detailed routing ended clean after 19 iterations.
+
+The whole sign-off of the top after that round, ``signoff run -j 8 --record
+signoff/pcu_top.toml``, all three modes, was the top's first:
+
+==============  ===========================================================
+check           result
+==============  ===========================================================
+crossings       the entries named the RTL's nets, which the flat netlist
+                does not have; named by their registers, 12 of 12 pass
+                (``--only crossings`` with this commit's configuration)
+equiv           the lanes' ``scan_in`` pins, tied in synthesis and rewired
+                by the stitcher, differed; held low as in synthesis, 6 of 6
+                pass (``--only equiv``)
+rtl             failed on the same pins and on 796 skid registers; with
+                the pins held low, 6 of 6 pass (``--only rtl``)
+slack           setup met in every mode; hold -30.6 ps at FF on the sensor
+                inputs (149 endpoints)
+clocks          clock pin slew 227.5 ps at TT on decoder leaves spanning up
+                to 172 um; port skew 49.7 ps at SS (a skid register that
+                the round delayed for useful skew) and 47.7 ps at FF
+electrical      slew over 320 ps on 169 pins at SS
+ir              3.59% on VDD and 3.87% on VSS at the east lanes, limit 2%
+macros          the lane LEF in the top's database is the globally routed
+                lane's, which differs from the final one in implant-layer
+                obstructions
+lvs, routing,   passed
+grid, power,
+parasitics,
+corners, sdc,
+constrained,
+exceptions,
+bench,
+coverage,
+gatesim
+==============  ===========================================================
+
+The hold misses follow from the port registers' branch: at FF the capture
+registers' clock arrives 63 ps after the reference register, although the
+tree hook balanced it at SS, because the branch's long wire from the spine
+to the north edge scales unlike the cell delays of the rest of the tree. The
+first round repaired hold in the combined mode, whose reference register is
+another. The second round runs in ``func`` mode, mends design rules before
+timing, and keeps port registers out of useful skew. It moved 12 port
+registers' clocks back into the window and inserted 47 buffers on 45 slew
+violations::
+
+    eco: u_sensor_input/capture_syndrome[31]$_DFF_P_ clock from +47.2 to -34.5 ps of the mean
+    [INFO RSZ-0038] Inserted 47 buffers in 45 nets.
+
+In its own session it still read -40.3 ps of setup on four skid registers,
+where sign-off had found setup met, so the ECO session's timing is not
+sign-off's there. That round was routing when this record was written.
+
+Own checks on the final netlists
+--------------------------------
+
+Run on the lane after its second swap round and the top after its first ECO
+round:
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+``mbist-netlist``     pass: 48 macros, 10,500 cycles from each lane's start
+                      to its done; a stuck bit in lane 3 state bank 1 sets
+                      fail bit 25 alone (27 minutes, two builds)
+``reset-xcheck``      pass: 62,127 samples over 1,000 cycles, none unknown
+``slvt-share``        pass: lane 18.6%, top 17.7%, whole design 18.5%
+``flat-timing``       fail: setup -19.4 ps at SS on a crossing between top
+                      and lane in func and mbist, hold -16.3 ps at FF (shift
+                      -23.9 ps), and 3,660 drivers without parasitics in
+                      every mode
+``check-floorplan``   pass at both levels
+scan shift, lane      pass: 16 chains of 508 to 509 flops, 765 cycles
+====================  ======================================================
+
+The 3,660 drivers without parasitics are 610 for each lane copy, which points
+at names that the lane's SPEF and its netlist spell differently under
+``read_spef -path``. That is not yet confirmed.

@@ -25,6 +25,8 @@ top, first pass             ead59ed   pcu_top    global route  -100.7    -3,563 
 top, second pass            d4d12fd   pcu_top    global route  -39.2     -1,340    -44.4     0         --     --
 rebuild, lane after ECO     8b05452   pcu_lane   GDS           met       0         met       0         0      --
 rebuild, top                8b05452   pcu_top    global route  -3.1      -6.7      repaired  0         --     --
+second rebuild, lane        8b05452   pcu_lane   GDS           +6.7      0         +3.6      0         0      --
+second rebuild, top         8b05452   pcu_top    GDS           met       0         -30.6     0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -40,6 +42,7 @@ Records:
 * ``2026-12-23-lane-route.rst``: the lane's clock tree, routing, two whole sign-off runs and the ECO between them.
 * ``2026-12-23-top-first-pass.rst``: the decoder's syndrome shares, the top's tree and its global-route overflow.
 * ``2026-12-23-full-pass.rst``: both levels rebuilt on the frozen RTL, the lane's ECO by Vt swaps and its whole sign-off, the top's tree and routing.
+* ``2026-12-23-second-rebuild.rst``: the top routed clean at a looser placement, both levels' ECOs and whole sign-off runs, and the own checks on the final netlists.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the
