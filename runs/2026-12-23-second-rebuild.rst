@@ -157,7 +157,10 @@ violations::
 
 In its own session it still read -40.3 ps of setup on four skid registers,
 where sign-off had found setup met, so the ECO session's timing is not
-sign-off's there. That round was routing when this record was written.
+sign-off's there. The round then sat in incremental global routing for 45
+minutes without a line of output, at one thread, where the first round had
+taken a few minutes, and it was stopped. Its database was not written, so
+the top's figures here are those of the first round.
 
 Own checks on the final netlists
 --------------------------------
@@ -178,6 +181,8 @@ check                 result
                       -23.9 ps), and 3,660 drivers without parasitics in
                       every mode
 ``check-floorplan``   pass at both levels
+``idle-power``        pass: 4.6% (idle 7.919 mW, full 173.241 mW at TT;
+                      lane 2.0% of its own full load, top 33.4%)
 scan shift, lane      pass: 16 chains of 508 to 509 flops, 765 cycles
 ====================  ======================================================
 

@@ -40,7 +40,7 @@ against the latest measured figure.
 | scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247; shift through every lane chain passes | scan stitcher; `scan_shift_sim.py` on the lane's final netlist |
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on the final netlists |
 | static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
-| idle power | at most 15% of full load | 4.8%, an estimate on an earlier layout; see the record for the final netlists | `scripts/idle_power.py` |
+| idle power | at most 15% of full load | 4.6% (7.9 of 173.2 mW at TT, standard cells, six lanes and the top) | `make idle-power` on the final netlists |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | lane sign-off; `signoff run --only mutants` |
 | sign-off | SIGNOFF PASS in every mode | lane: open on `clocks`; top: FAIL | whole sign-off of each level |
 
@@ -64,7 +64,8 @@ Closed:
   among others `lvs`, `parasitics`, `corners`, `grid`, and, with the
   configuration of this commit, `crossings` and `equiv`.
 * MBIST on every macro of the assembled final netlists, the four-state reset
-  simulation, the SLVT share, and the scan shift through every lane chain.
+  simulation, the SLVT share, idle power (4.6%), and the scan shift through
+  every lane chain.
 
 Open (each stands in `signoff/pending`):
 
@@ -81,12 +82,13 @@ Open (each stands in `signoff/pending`):
   on decoder leaves that span up to 172 um; 796 skid registers whose next
   state the `rtl` check finds different from the RTL, although the netlist
   is equivalent to its synthesis. A second ECO
-  round (slew repair first, in `func` mode) was running when this was
-  written; the port registers' branch needs balancing at FF in the tree hook.
+  round (slew repair first, in `func` mode) stalled in incremental global
+  routing and was stopped; the port registers' branch needs balancing at FF
+  in the tree hook, and the decoder's leaves a smaller cluster diameter.
 * Flat timing misses setup by 19.4 ps at SS and hold by 23.9 ps at FF, and
   3,660 drivers read no parasitics there, which is not yet explained.
-* Idle power and the scan shift through the top's chains on the final
-  netlists.
+* The scan shift through the top's chains on the final netlists (running
+  when this was written).
 * `make signoff` has not been run in full from a clean checkout. Its stages
   were run one at a time, as recorded in the run records.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
