@@ -108,7 +108,13 @@ buffers, 864 cells new or resized and 5,988 nets routed again, 4,904 of them
 beside changed cells. Detailed routing ended clean after 19 iterations.
 
 The whole sign-off of the top after that round, ``signoff run -j 8 --record
-signoff/pcu_top.toml``, all three modes, was the top's first:
+signoff/pcu_top.toml``, all three modes, was the top's first. It took 70
+minutes, 54 of them in ``drc``::
+
+    SIGNOFF FAIL pcu_top (not signed off): 21 passed; failed: equiv, rtl, crossings, macros, ir, slack, clocks, electrical, levels
+
+``levels`` failed because the lane's report then said FAIL, on its stale
+``electrical`` row.
 
 ==============  ===========================================================
 check           result
@@ -131,15 +137,17 @@ ir              3.59% on VDD and 3.87% on VSS at the east lanes, limit 2%
 macros          the lane LEF in the top's database is the globally routed
                 lane's, which differs from the final one in implant-layer
                 obstructions
-lvs, routing,   passed
-grid, power,
+lvs, drc,       passed
+routing, grid,
+faults, power,
 parasitics,
 corners, sdc,
 constrained,
 exceptions,
 bench,
 coverage,
-gatesim
+gatesim,
+mutants
 ==============  ===========================================================
 
 The hold misses follow from the port registers' branch: at FF the capture
@@ -184,6 +192,8 @@ check                 result
 ``idle-power``        pass: 4.6% (idle 7.919 mW, full 173.241 mW at TT;
                       lane 2.0% of its own full load, top 33.4%)
 scan shift, lane      pass: 16 chains of 508 to 509 flops, 765 cycles
+scan shift, top       pass: 16 assembled chains of 3,294 to 3,301 flops,
+                      3,557 cycles at 100 MHz (53 minutes in Icarus)
 ====================  ======================================================
 
 The 3,660 drivers without parasitics are 610 for each lane copy, which points

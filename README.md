@@ -37,7 +37,7 @@ against the latest measured figure.
 | outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on the first rebuild |
 | SLVT share | at most 25% of cells | lane 18.6%, top 17.7%, whole design 18.5% | `make slvt-share` on the final netlists |
 | MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit alone | `make mbist-netlist` |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247; shift through every lane chain passes | scan stitcher; `scan_shift_sim.py` on the lane's final netlist |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` on the final netlists |
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on the final netlists |
 | static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
 | idle power | at most 15% of full load | 4.6% (7.9 of 173.2 mW at TT, standard cells, six lanes and the top) | `make idle-power` on the final netlists |
@@ -65,7 +65,7 @@ Closed:
   configuration of this commit, `crossings` and `equiv`.
 * MBIST on every macro of the assembled final netlists, the four-state reset
   simulation, the SLVT share, idle power (4.6%), and the scan shift through
-  every lane chain.
+  every chain of both levels.
 
 Open (each stands in `signoff/pending`):
 
@@ -87,8 +87,6 @@ Open (each stands in `signoff/pending`):
   in the tree hook, and the decoder's leaves a smaller cluster diameter.
 * Flat timing misses setup by 19.4 ps at SS and hold by 23.9 ps at FF, and
   3,660 drivers read no parasitics there, which is not yet explained.
-* The scan shift through the top's chains on the final netlists (running
-  when this was written).
 * `make signoff` has not been run in full from a clean checkout. Its stages
   were run one at a time, as recorded in the run records.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
