@@ -51,8 +51,10 @@ The whole sign-off of the lane after the second round, ``signoff run -j 8
     SIGNOFF FAIL pcu_lane (not signed off): 26 passed; failed: electrical; open: clocks
 
 ``electrical`` failed only on its pending row, which had nothing left to
-cover and is removed. A run of ``--only electrical,clocks`` without it
-passed ``electrical`` (19 of 19).
+cover and is removed. The whole run repeated without that row, on the same
+layout, gave::
+
+    SIGNOFF OPEN pcu_lane (not signed off): 27 passed; open: clocks
 
 ==============  =============================  ============================
 check           first rebuild                  this rebuild

@@ -42,7 +42,7 @@ against the latest measured figure.
 | static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
 | idle power | at most 15% of full load | 4.6% (7.9 of 173.2 mW at TT, standard cells, six lanes and the top) | `make idle-power` on the final netlists |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | lane sign-off; `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS in every mode | lane: open on `clocks`; top: FAIL | whole sign-off of each level |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF OPEN, 27 checks passed, `clocks` open; top: SIGNOFF FAIL, 21 passed | whole sign-off of each level |
 
 ## What is closed and what is open
 
