@@ -41,18 +41,22 @@ lock:
 # Sign-off from a clean checkout
 # Both levels go to GDS with their ECOs (the top's chain pulls in the
 # lane's, and -j2 lets the top place while the lane routes). Then signoff
-# runs on each level and our own checks on the final netlists. Every check
-# runs, and the target fails if any of them failed.
+# runs on each level beside our own checks on the final netlists. Every
+# check runs, and the target fails if the build or any check failed. When
+# the top's ECO fails or runs out of time, the checks judge the routed top
+# as it stood before the ECO.
 signoff:
-	$(MAKE) -j2 top-eco
 	status=0; \
-	$(SIGNOFF) run signoff/pcu_lane.toml --out build/signoff/pcu_lane || status=1; \
-	$(SIGNOFF) run signoff/pcu_top.toml --out build/signoff/pcu_top || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) scan-map || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j2 top-eco || status=1; \
+	$(MAKE) -k -j6 signoff-lane signoff-top check-floorplan scan-map scan-sim own-checks || status=1; \
 	exit $$status
+
+.PHONY: signoff-lane signoff-top
+signoff-lane:
+	$(SIGNOFF) run -j 4 signoff/pcu_lane.toml --out build/signoff/pcu_lane
+
+signoff-top:
+	$(SIGNOFF) run -j 6 signoff/pcu_top.toml --out build/signoff/pcu_top
 
 include flow/flow.mk
 include flow/checks.mk

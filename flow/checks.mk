@@ -22,13 +22,10 @@ CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist
 
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, three at a time, and the target fails if any of them
+# failed.
 own-checks:
-	status=0; \
-	for check in slvt-share reset-xcheck flat-timing idle-power mbist-netlist; do \
-	  $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check PLACED=$(PLACED) || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j3 -f $(CHECK_MAKEFILE) slvt-share reset-xcheck flat-timing idle-power mbist-netlist PLACED=$(PLACED)
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py $(CHECK_LAYOUT)

@@ -150,10 +150,12 @@ top-final: top-route lane-abstract
 
 # ECO on the routed top, in func mode: in the flow's combined mode the port
 # budgets' reference register differs from sign-off's, and hold repaired
-# there still missed by 31 ps at the sensor inputs in sign-off.
+# there still missed by 31 ps at the sensor inputs in sign-off. Incremental
+# global routing once stalled here for 45 minutes on a second round, so the
+# step has 90 minutes, and the routed top stays as it was when it fails.
 top-eco: top-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_top.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_top
-	$(TOP_ORFS) SIGNOFF_MODE=func PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_top/parasitics run \
+	timeout 5400 $(TOP_ORFS) SIGNOFF_MODE=func PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_top/parasitics run \
 	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) SIGNOFF_MODE=all do-6_report do-gds
 
