@@ -9,7 +9,9 @@ FLOW_CORES = 4
 # platform's list here: the platform overwrites DONT_USE_CELLS in its config.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's stages are not safe to run side by side (the floorplan's SDC is a
+# by-product of its database), so its make runs serially even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        PCU_ROOT=$(PCU_ROOT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 LANE_WORK = $(PCU_ROOT)/build/pcu_lane
