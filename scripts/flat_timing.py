@@ -184,7 +184,7 @@ def main():
         if mode == "shift" and not outcome["scan_flops"]:
             failed.append(f"{mode}/{corner}: no scan flop held in shift")
         if outcome["floating"].split()[0] != "0":
-            print(f"note {mode}/{corner}: input ports that drive nothing, so without parasitics: {outcome['floating']}")
+            print(f"note {mode}/{corner}: drivers without a load, so without parasitics: {outcome['floating']}")
     lanes = {outcome["lanes"] for outcome in outcomes.values() if isinstance(outcome, dict)}
     print(f"lane copies linked as netlists: {', '.join(map(str, sorted(lanes))) or 'none'}; reports in {args.out}/")
 

@@ -36,8 +36,9 @@ foreach lane $lanes {
     read_spef -path [string map {[ \\[ ] \\]} [get_full_name $lane]] $::env(FLAT_LANE_SPEF)
 }
 
-# An input port that drives nothing has no parasitics to read (a scan
-# input before the chains are stitched), so it is counted apart.
+# A driver without a load has no parasitics to read, so it is counted
+# apart: an input port before the chains are stitched, and the dummy loads
+# that the tree builder adds (clkload*), whose outputs are left open.
 sta::with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
@@ -48,8 +49,11 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     if {$name eq "" || [string match "Found *" $name]} {
         continue
     }
-    set port [get_ports -quiet $name]
-    if {[llength $port] && [llength [get_fanout -from $port -flat -pin_levels 1]] <= 1} {
+    set driver [get_ports -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_pins -quiet $name]
+    }
+    if {[llength $driver] && [llength [get_fanout -from $driver -flat -pin_levels 1]] <= 1} {
         lappend floating $name
     } else {
         incr unannotated
