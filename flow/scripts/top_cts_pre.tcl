@@ -94,10 +94,20 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
 set north_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [continue]}
 }]]
+# The wire up the centre channel gets two repeaters. Unrepeated, its delay
+# was mostly wire delay, which hardly shrinks at FF, so a branch balanced
+# at SS reached the port registers 63 ps late at FF.
 set ports_net [trunk_net $block clk_ports]
 set ports_head_net [trunk_net $block clk_ports_trunk]
 trunk_buffer $block $trunk_master clk_ports_head $centre_x [expr {$spine_y + 2.16 * $micron}] $top_net $ports_head_net
-trunk_buffer $block $trunk_master clk_ports_tap $centre_x [expr {$north_top + 1.35 * $micron}] $ports_head_net $ports_net
+set ports_input $ports_head_net
+foreach step {1 2} {
+    set repeated_net [trunk_net $block clk_ports_trunk_$step]
+    set repeater_y [expr {$spine_y + ($north_top - $spine_y) * $step / 3}]
+    trunk_buffer $block $trunk_master clk_ports_repeater_$step $centre_x $repeater_y $ports_input $repeated_net
+    set ports_input $repeated_net
+}
+trunk_buffer $block $trunk_master clk_ports_tap $centre_x [expr {$north_top + 1.35 * $micron}] $ports_input $ports_net
 
 # Top registers and clock gates
 set tree_nets {}
