@@ -1,6 +1,9 @@
 # Lane clock tree, after the tree is built: bank macros on an upper level,
 # port budgets from the built tree, then setup and hold repair
 
+# Wide leaves
+source [file join [file dirname [info script]] clock_leaf_split.tcl]
+
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
