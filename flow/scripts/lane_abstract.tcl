@@ -67,6 +67,32 @@ if {$corner eq "slow"} {
     if {$count != 1} {
         error "lane_abstract: expected one M6 obstruction in $lef, found $count"
     }
+
+    # The bloated obstructions end where the stage's shapes end, which moved
+    # by 1.07 um between the globally routed and the finished lane, so the
+    # top's database held another LEF than the one it was finished with.
+    # Every obstruction therefore spans the lane's full height.
+    if {![regexp {\n  SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+        error "lane_abstract: no SIZE in $lef"
+    }
+    set start [string first "\n  OBS\n" $text]
+    set end [string first "\n  END\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "lane_abstract: no OBS section in $lef"
+    }
+    set rects 0
+    set lines {}
+    foreach line [split [string range $text $start $end] "\n"] {
+        if {[regexp {^(\s+RECT\s+)([0-9.]+) [0-9.]+ ([0-9.]+) [0-9.]+ ;$} $line -> lead x_low x_high]} {
+            set line "${lead}$x_low 0 $x_high $height ;"
+            incr rects
+        }
+        lappend lines $line
+    }
+    if {!$rects} {
+        error "lane_abstract: no obstruction in $lef"
+    }
+    set text "[string range $text 0 [expr {$start - 1}]][join $lines "\n"][string range $text [expr {$end + 1}] end]"
     set file [open $lef w]
     puts -nonewline $file $text
     close $file
