@@ -1,0 +1,102 @@
+make signoff from a clean checkout
+==================================
+
+This is the first run of ``make signoff`` as one command, in a fresh clone of
+4c97e23 with an empty ``build/``. It rebuilds both levels from the frozen RTL
+to GDS with their ECOs, runs ``signoff`` on each level and then our own checks.
+
+Before the run
+--------------
+
+The first attempt, on 72dfc4e, stopped after 20 minutes in the lane's
+floorplan::
+
+    make[2]: *** No rule to make target '.../pcu_lane/base/2_1_floorplan.sdc', needed by '.../2_floorplan.sdc'.  Stop.
+
+The top-level ``make -j2`` had passed its job server down to ORFS, whose
+floorplan SDC is a by-product of the floorplan database, so two of its steps
+raced. ORFS now always runs with ``-j1`` (2bdbf18). The stages had been run
+one at a time before, which is why this had not shown.
+
+Three changes went in with the run:
+
+* ``make signoff`` runs the two levels' sign-off, the floorplan check, the
+  scan map and simulation and our own checks side by side once both levels
+  are built, instead of one after another, and gives the top's ECO 90
+  minutes, since its second round had once stalled in incremental global
+  routing. If the ECO fails, the checks judge the routed top as it stood.
+* Flat timing counts the tree builder's dummy loads (``clkload*``), whose
+  outputs are left open, as drivers without a load. All 3,660 unannotated
+  drivers of the last build were such outputs; with the change there were 0.
+  The check still fails on a lane SPEF with 2,000 nets cut out (12,056
+  drivers without parasitics).
+* The top's tree hooks cut every leaf net into groups at most 50 um wide, each
+  with a copy of the leaf buffer at its centre, and put two repeaters on the
+  capture registers' 170 um branch up the centre channel.
+
+The tree change was judged on the last build's placement, at CTS with
+placement parasitics and at global routing with the router's, both at SS. The
+window for port registers is 46 ps either side of the mean.
+
+===========================================  ===============  ===============
+figure                                       last build       this change
+===========================================  ===============  ===============
+leaf buffer copies                           --               30
+worst clock pin slew, CTS                    198.4 ps         41.1 ps
+clock pins over 60 ps, CTS                   25               0
+worst clock pin slew, global route           228.7 ps         51.6 ps
+clock pins over 60 ps, global route          109              0
+input port registers from the mean, FF       -16.1 to +58.9   -18.0 to +38.5
+output port registers from the mean, FF      -16.1 to +20.9   -18.0 to +15.7
+setup after global route repair (all modes)  -6.4 ps          -32.5 ps
+===========================================  ===============  ===============
+
+The setup figure at global route got worse. Its two endpoints are the first
+flop of top chain 11 behind ``scan_in[11]``, whose input delay counts from a
+reference register that the cut leaves put 120 ps after the mean with the
+router's parasitics. The copies hang on the leaf buffer's input net, so a
+long leaf wire becomes a long wire one level up, with 216 ps of slew at the
+farthest copy. The ECO in ``func`` mode repairs setup, and the sign-off below
+judges it.
+
+Lane
+----
+
+The lane repeated the second rebuild's figures exactly, as it should at the
+same thread count: global route -5.1 ps with no overflow, detailed routing
+19,313, 2,743, 1,902, 84, 3, 3 and 0 violations, and the swap ECO::
+
+    eco_swap: before, setup 6.7 ps, hold 1.5 ps
+    eco_swap: clock driver clkbuf_leaf_12_read_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, slew at read_well[8]$_DFF_P_/CLK from 62.3 to 61.8 ps at TT
+    eco_swap: after, setup 6.7 ps, hold 3.6 ps
+
+Top
+---
+
+The top's tree hook made the same 30 leaf buffer copies as the trial, and
+global routing ended at -32.5 ps on the scan input of chain 11, also as in
+the trial. Detailed routing converged much more slowly than on the last
+build:
+
+=========  ==========  ==========
+iteration  last build  this run
+=========  ==========  ==========
+0          10,951      10,103
+1          1,853       2,066
+2          1,202       1,513
+3          101         168
+4          25          61
+5          23          51
+6          12          39
+7          12          33
+8          1           26
+9          1           23
+=========  ==========  ==========
+
+From the fifth iteration on, one worker spent about 14 of each iteration's 16
+minutes alone on a tile in the spine 30 to 60 um west of the centre, where
+all the remaining violations lie (shorts and end-of-line keep-outs on M2 to
+M4 among the record merge's nets). The copies of the leaf buffers are
+BUFx24 cells set at their groups' centres in that part of the spine, which
+is the likely cause; a smaller master for copies with few loads is the next
+change to try.

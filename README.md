@@ -18,19 +18,23 @@ configuration decoder, the record merge, MBIST and test access.
 the spine, the sensor stream entering on the north edge and the records
 leaving on the south edge, on M7 over the lanes.*
 
-**Status: not signed off.** The RTL is frozen at 8b05452. Both levels were
-rebuilt from a clean checkout of that RTL with the flow of 8bbcad6 and the
-ECO scripts of 3f6337d (`runs/2026-12-23-second-rebuild.rst`). Both levels
-are routed to GDS with no routing violations and have had their ECOs and a
-whole `signoff` run in all three modes. The lane fails only `clocks`, on one
-register clock pin's slew at TT. The top fails `electrical`, `slack` (hold),
-`clocks`, `macros`, `ir` and `rtl`, as listed below. The table gives each target
-against the latest measured figure.
+**Status: not signed off.** The RTL is frozen at 8b05452. The latest whole
+`signoff` runs of both levels are those of the second rebuild, made stage by
+stage with the flow of 8bbcad6 and the ECO scripts of 3f6337d
+(`runs/2026-12-23-second-rebuild.rst`). There the lane fails only `clocks`,
+on one register clock pin's slew at TT, and the top fails `electrical`,
+`slack` (hold), `clocks`, `macros` and `ir`, as listed below. Fixes for the
+top's clock slew, its port registers' hold and its macro check, and for the
+lane's clock pin, have since gone into the flow and are shown at global route
+but not yet through a whole sign-off. `make signoff` is being run for the
+first time as one command, from a clean clone of 4c97e23
+(`runs/2026-12-24-clean-signoff.rst`); its result is not in yet. The table
+gives each target against the latest measured figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +6.7 ps at SS, hold +3.6 ps at FF; top: setup met, hold -30.6 ps at FF (149 endpoints, sensor inputs) | whole sign-off of each level after its ECO |
-| flat timing | every mode, extracted parasitics | func and mbist: setup -19.4 ps at SS, hold -16.3 ps at FF; shift: hold -23.9 ps at FF; 3,660 drivers without parasitics | `make flat-timing` on the final netlists |
+| flat timing | every mode, extracted parasitics | func and mbist: setup -19.4 ps at SS (a lane reset pin), hold -16.3 ps at FF (a sensor input); shift: hold -23.9 ps at FF; every driver with a load annotated | `make flat-timing` on the second rebuild's final netlists, after the fix of 25ef851 |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
 | utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core) | `make check-floorplan` on the first rebuild |
 | channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | `make check-floorplan` on the first rebuild |
@@ -70,25 +74,30 @@ Closed:
 Open (each stands in `signoff/pending`):
 
 * Lane: one register clock pin's slew at TT, 61.8 ps against 60. The
-  register sits 95 um from its leaf buffer. A buffer at the pin with a
-  two-net reroute stopped in detailed routing (DRT-1231), so the fix belongs
-  in the tree hook.
-* Top: hold at the sensor inputs at FF (-30.6 ps, 149 endpoints), where the
-  port registers' branch arrives 63 ps after the reference register at FF
-  although it is balanced at SS; slew over 320 ps on 169 pins at SS; the
-  lane's LEF in the top's database comes from the globally routed lane and
-  differs from the final one in implant-layer obstructions; static IR drop
-  of 3.9% against 2% at the east lanes; clock pin slew up to 227 ps at TT
-  on decoder leaves that span up to 172 um; 796 skid registers whose next
-  state the `rtl` check finds different from the RTL, although the netlist
-  is equivalent to its synthesis. A second ECO
-  round (slew repair first, in `func` mode) stalled in incremental global
-  routing and was stopped; the port registers' branch needs balancing at FF
-  in the tree hook, and the decoder's leaves a smaller cluster diameter.
-* Flat timing misses setup by 19.4 ps at SS and hold by 23.9 ps at FF, and
-  3,660 drivers read no parasitics there, which is not yet explained.
-* `make signoff` has not been run in full from a clean checkout. Its stages
-  were run one at a time, as recorded in the run records.
+  register sits 95 um from its leaf buffer. The tree hook now cuts leaf nets
+  wider than 50 um (65dcf77), which puts that register on a copy of its leaf;
+  no routed lane with this change has been signed off yet.
+* Top, whole sign-off of the second rebuild: hold at the sensor inputs at FF
+  (-30.6 ps, 149 endpoints), where the port registers' branch arrived 63 ps
+  late at FF although it was balanced at SS; slew over 320 ps on 169 pins at
+  SS; clock pin slew up to 227 ps at TT on leaf nets up to 250 um wide; port
+  skew 49.7 ps against 45.95 ps; the lane LEF in the top's database differed
+  from the final one in its obstructions; static IR drop of 3.9% against 2%.
+  Since then the port branch has two repeaters and every leaf net is cut to
+  50 um (4c97e23), and the lane abstract gives the same LEF at every stage
+  (0093b61). At global route on the same placement the worst clock pin slew
+  went from 228.7 to 51.6 ps at SS and the input port registers from up to
+  +58.9 to +38.5 ps from the mean at FF, but setup after the router's repair
+  went from -6.4 to -32.5 ps on the scan input of chain 11.
+* IR drop: the check puts each lane's current in at the centre line of its M6
+  supply stripes, so most of the top's 3.9% lies where that current enters;
+  the top's own cells see 2.2%. More M7 connections or bump points over the
+  lanes are the next step.
+* Flat timing misses setup by 19.4 ps at SS on a lane reset pin fed through
+  two heavily loaded buffers in the top, and hold by up to 23.9 ps at FF at
+  the sensor inputs and across the lane boundary, where the top's registers
+  are balanced to the lanes at SS only.
+* `make signoff` from a clean checkout is running; it has no result yet.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
@@ -145,7 +154,7 @@ lane's placement. Other targets:
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, `signoff run` on each level, then the floorplan check, scan map and simulation and our own checks |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs, then `signoff run` on each level beside the floorplan check, scan map and simulation and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
 | `make smoke` | the lane and top smoke benches |
 
 The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
