@@ -93,10 +93,10 @@ iteration  last build  this run
 9          1           23
 =========  ==========  ==========
 
-From the fifth iteration on, one worker spent about 14 of each iteration's 16
-minutes alone on a tile in the spine 30 to 60 um west of the centre, where
-all the remaining violations lie (shorts and end-of-line keep-outs on M2 to
-M4 among the record merge's nets). The copies of the leaf buffers are
-BUFx24 cells set at their groups' centres in that part of the spine, which
-is the likely cause; a smaller master for copies with few loads is the next
-change to try.
+In the fifth to eighth iterations one worker spent 34, 15, 14 and 16 minutes
+alone on a tile in the spine 30 to 60 um west of the centre, where all but
+one of the violations left after the fifth iteration lay (shorts and
+end-of-line keep-outs on M2 to M4 among the record merge's nets); the ninth
+took 14 seconds. The copies of the leaf buffers are BUFx24 cells set at their
+groups' centres in that part of the spine, which is the likely cause; a
+smaller master for copies with few loads is the next change to try.
