@@ -97,6 +97,7 @@ In the fifth to eighth iterations one worker spent 34, 15, 14 and 16 minutes
 alone on a tile in the spine 30 to 60 um west of the centre, where all but
 one of the violations left after the fifth iteration lay (shorts and
 end-of-line keep-outs on M2 to M4 among the record merge's nets); the ninth
-took 14 seconds. The copies of the leaf buffers are BUFx24 cells set at their
-groups' centres in that part of the spine, which is the likely cause; a
-smaller master for copies with few loads is the next change to try.
+took 14 seconds. The cause is not known yet. Only one of the 30 leaf buffer
+copies (BUFx24) stands near that tile, at (273.9, 172.3) um, but the tree
+hook also moved every leaf buffer to the centre of its registers, which
+changed the spine's placement around the record merge.
