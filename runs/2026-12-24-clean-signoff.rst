@@ -101,3 +101,28 @@ took 14 seconds. The cause is not known yet. Only one of the 30 leaf buffer
 copies (BUFx24) stands near that tile, at (273.9, 172.3) um, but the tree
 hook also moved every leaf buffer to the centre of its registers, which
 changed the spine's placement around the record merge.
+
+The count then went 18, 17, 16, 16, seven iterations at 1, and 0 in the
+22nd. Detailed routing took 2 hours 44 minutes against 68 minutes on the last
+build.
+
+Lane with cut leaves
+--------------------
+
+Beside the run, the lane was taken from the same placement through the
+tree with ``clock_leaf_split.tcl`` sourced from its hook (65dcf77), global
+and detailed routing, all at 8 threads, and through ``signoff run --only
+clocks`` without an ECO. The hook made 11 copies, and repair at the tree
+ended at +0.025 ps with 2,577 hold buffers (+0.002 ps and 2,529 before).
+Global routing ended at -4.0 ps against -5.1 ps, and detailed routing went
+19,696, 2,714, 2,014, 101, 8, 1, 1 and 0 violations::
+
+    slew/func/TT pass 33.471 ps (at most 60), u_datapath/out_well[8]$_DFF_P_/CLK; 0 of 8146 pins over
+    fail pending/*: nothing fails under the pending row pcu_lane:clocks: remove the row
+
+The register that sat 95 um from its leaf now has a leaf copy beside it, and
+the worst clock pin slew at TT went from 62.3 ps before the ECO (61.8 ps
+after it) to 33.5 ps. ``signoff run --only slack,electrical`` on the same
+layout passed both in every mode, with setup +9.5 ps at SS and hold +0.9 ps
+at FF before any ECO (+6.7 and +1.5 ps on the last build before its ECO).
+The other checks were not run on this trial.

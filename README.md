@@ -74,9 +74,10 @@ Closed:
 Open (each stands in `signoff/pending`):
 
 * Lane: one register clock pin's slew at TT, 61.8 ps against 60. The
-  register sits 95 um from its leaf buffer. The tree hook now cuts leaf nets
-  wider than 50 um (65dcf77), which puts that register on a copy of its leaf;
-  no routed lane with this change has been signed off yet.
+  register sat 95 um from its leaf buffer. The tree hook now cuts leaf nets
+  wider than 50 um (65dcf77). A trial lane with this change, routed clean,
+  passed `signoff run --only clocks,slack,electrical` before any ECO, with
+  33.5 ps at worst; it has not had a whole sign-off.
 * Top, whole sign-off of the second rebuild: hold at the sensor inputs at FF
   (-30.6 ps, 149 endpoints), where the port registers' branch arrived 63 ps
   late at FF although it was balanced at SS; slew over 320 ps on 169 pins at
