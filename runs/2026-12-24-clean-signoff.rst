@@ -126,3 +126,29 @@ after it) to 33.5 ps. ``signoff run --only slack,electrical`` on the same
 layout passed both in every mode, with setup +9.5 ps at SS and hold +0.9 ps
 at FF before any ECO (+6.7 and +1.5 ps on the last build before its ECO).
 The other checks were not run on this trial.
+
+Top ECO
+-------
+
+The final report and GDS took 3 minutes, and the ECO started at 05:55 in
+``func`` mode with sign-off's extraction::
+
+    eco: before, setup -93.6 ps, hold -32.8 ps
+
+It moved the clocks of 38 capture and syndrome registers one level (from about
+-44 to -27 ps of the mean, as the window asks), mended 52 slew violations
+with 54 buffers, resized 1,202 cells for setup, which ended at -53.7 ps on 11
+scan inputs of the skids behind ``scan_in``, and put in 414 hold buffers.
+It then ripped up 7,240 nets, 5,817 of them beside changed cells. Incremental
+global routing took about 20 minutes, and detailed routing went 12,875 and
+1,131 violations before it stopped::
+
+    [ERROR DRT-1231] Pin u_record_merge/g_skid\[4\].g_used.u_skid.entry\[1\]\[83\]$_DFFE_PP_/D does not have access point
+    eco: detailed route stopped (DRT-1231), routing every signal net again
+
+Routing every net again took 2 hours 44 minutes in the main run, so the
+ECO's 90-minute limit ends it, and the checks judge the top as routed before
+the ECO. An ECO that rips up thousands of neighbouring nets is no ECO on this
+top; hold buffers placed beside their endpoints with a handful of nets routed
+again, or the repairs moved into the tree and route stages, are the next
+step.

@@ -13,8 +13,8 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top after its first ECO round, from the second rebuild
-(`runs/2026-12-23-second-rebuild.rst`): six lanes in two rows on either side of
+*The routed top from the clean `make signoff` run of 4c97e23, before its ECO
+(`runs/2026-12-24-clean-signoff.rst`): six lanes in two rows on either side of
 the spine, the sensor stream entering on the north edge and the records
 leaving on the south edge, on M7 over the lanes.*
 
@@ -28,7 +28,12 @@ top's clock slew, its port registers' hold and its macro check, and for the
 lane's clock pin, have since gone into the flow and are shown at global route
 but not yet through a whole sign-off. `make signoff` is being run for the
 first time as one command, from a clean clone of 4c97e23
-(`runs/2026-12-24-clean-signoff.rst`); its result is not in yet. The table
+(`runs/2026-12-24-clean-signoff.rst`). It has built both levels to GDS: the
+lane repeated the second rebuild's figures, and the top routed to 0
+violations after 2 hours 44 minutes. The top's ECO stopped in detailed
+routing on a pin without an access point (DRT-1231) and began to route every
+net again, which its 90-minute limit will end, so the checks that follow will
+judge the top as routed before the ECO. Their result is not in yet. The table
 gives each target against the latest measured figure.
 
 | target | specification | measured | run |
@@ -98,7 +103,10 @@ Open (each stands in `signoff/pending`):
   two heavily loaded buffers in the top, and hold by up to 23.9 ps at FF at
   the sensor inputs and across the lane boundary, where the top's registers
   are balanced to the lanes at SS only.
-* `make signoff` from a clean checkout is running; it has no result yet.
+* `make signoff` from a clean checkout is running; it has no result yet. The
+  top's ECO, which rips up the nets around every changed cell, stopped on
+  DRT-1231 at a skid register's pin and fell back to routing the whole top
+  again, which does not fit its time limit.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
