@@ -143,14 +143,10 @@ It runs the model's checks, the datapath unit test, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the lane's flow through
 detailed placement with scan stitched and the flow's own checks, `signoff run
 --early` on the placed lane and on the synthesised top, and the floorplan
-check. From a fresh clone of 0b80c95 with an empty HOME it passed in 36
-minutes on 15 cores shared with other runs. A fresh clone of 28a739f took 48
-minutes and failed in `signoff run --early` on the synthesised top, on an
-exception that matched nothing before the chains are stitched; 7d7a33d fixed
-the constraint, and that step and the floorplan check after it then passed
-in the same clone. No full fresh-clone run of 7d7a33d has been made. The time
-is over the 20 minutes aimed at, mostly for the two mutant runs and the
-lane's placement. Other targets:
+check. From a fresh clone of dc6c4ed with an empty HOME it passed in 32
+minutes on 15 cores shared with other runs. The time is over the 20 minutes
+aimed at, mostly for the two mutant runs and the lane's placement. Other
+targets:
 
 | target | does |
 |---|---|
