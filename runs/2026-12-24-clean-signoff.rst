@@ -152,3 +152,24 @@ the ECO. An ECO that rips up thousands of neighbouring nets is no ECO on this
 top; hold buffers placed beside their endpoints with a handful of nets routed
 again, or the repairs moved into the tree and route stages, are the next
 step.
+
+Checks
+------
+
+The checks started at 07:25 on the top as routed before the ECO. At the
+commit that carries this record both whole sign-off runs were still in DRC,
+so their verdicts are not here. What had come out:
+
+* Top: ``ir`` passed (1.09% on VDD, 1.23% on VSS), so its pending row goes;
+  ``slack`` setup -33.2 ps at SS (``u_idle_ctrl.lane_clk_en[0]`` to the
+  decoder's gate enable, 39 endpoints) and hold -18.7 ps at SS; ``electrical``
+  290 pins over 320 ps at SS and 16 ``scan_out`` ports without a buffer;
+  ``clocks`` 107 ps at TT on 3 of 4,178 pins (``u_tap/result_fail[4]``),
+  against 227 ps on 46 before; ``macros`` the LEF difference, fixed in the flow
+  since 0093b61. ``equiv``, ``rtl``, ``crossings``, ``lvs``, ``routing``,
+  ``gatesim`` and ``sdc`` passed.
+* Lane: every check reported so far passed except its pending ``clocks`` row
+  (61.8 ps at TT).
+* Own checks: scan shift, reset x-check, MBIST on all 48 macros and idle
+  power (4.7%) passed; flat timing failed, setup -56.8 ps at SS and hold
+  -42.5 ps at FF.

@@ -31,9 +31,17 @@ first time as one command, from a clean clone of 4c97e23
 (`runs/2026-12-24-clean-signoff.rst`). It has built both levels to GDS: the
 lane repeated the second rebuild's figures, and the top routed to 0
 violations after 2 hours 44 minutes. The top's ECO stopped in detailed
-routing on a pin without an access point (DRT-1231) and began to route every
-net again, which its 90-minute limit will end, so the checks that follow will
-judge the top as routed before the ECO. Their result is not in yet. The table
+routing on a pin without an access point (DRT-1231), began to route every
+net again and was ended by its 90-minute limit, so the checks judged the top
+as routed before the ECO. At this commit both levels' whole `signoff` runs
+were still in their last checks (DRC). Figures in so far, on the top before
+its ECO: static IR drop 1.09% on VDD and 1.23% on VSS (passes), setup -33.2
+ps at SS on an idle-control enable to the decoder's clock gate, hold -18.7 ps
+at SS, slew over 320 ps on 290 pins at SS, clock pin slew 107 ps at TT on 3
+pins, the macro LEF difference, and 16 `scan_out` ports without a buffer.
+The lane failed only its pending `clocks` row again. Scan shift, MBIST on
+all 48 macros, the reset x-check and idle power (4.7%) passed; flat timing
+failed (setup -56.8 ps, hold -42.5 ps). The table
 gives each target against the latest measured figure.
 
 | target | specification | measured | run |
@@ -95,15 +103,13 @@ Open (each stands in `signoff/pending`):
   went from 228.7 to 51.6 ps at SS and the input port registers from up to
   +58.9 to +38.5 ps from the mean at FF, but setup after the router's repair
   went from -6.4 to -32.5 ps on the scan input of chain 11.
-* IR drop: the check puts each lane's current in at the centre line of its M6
-  supply stripes, so most of the top's 3.9% lies where that current enters;
-  the top's own cells see 2.2%. More M7 connections or bump points over the
-  lanes are the next step.
+* IR drop: 3.9% on the second rebuild, 1.23% on the clean run's top before
+  its ECO, which passes; its pending row is removed.
 * Flat timing misses setup by 19.4 ps at SS on a lane reset pin fed through
   two heavily loaded buffers in the top, and hold by up to 23.9 ps at FF at
   the sensor inputs and across the lane boundary, where the top's registers
   are balanced to the lanes at SS only.
-* `make signoff` from a clean checkout is running; it has no result yet. The
+* `make signoff` from a clean checkout ran once (4c97e23) with the ECO failed. The
   top's ECO, which rips up the nets around every changed cell, stopped on
   DRT-1231 at a skid register's pin and fell back to routing the whole top
   again, which does not fit its time limit.
