@@ -156,9 +156,16 @@ step.
 Checks
 ------
 
-The checks started at 07:25 on the top as routed before the ECO. At the
-commit that carries this record both whole sign-off runs were still in DRC,
-so their verdicts are not here. What had come out:
+The checks started at 07:25 on the top as routed before the ECO. Both whole
+sign-off runs ended at 08:45::
+
+    SIGNOFF OPEN pcu_lane (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, goals
+    SIGNOFF FAIL pcu_top (not signed off): 23 passed; failed: ir, levels, record; open: macros, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt
+
+The top's ``ir`` failed only on its pending row, which had nothing left to
+cover, ``levels`` on the lane's open verdict, and ``record`` on figures more
+than 2% from ``runs/signoff.csv``, which holds the second rebuild's. In
+detail:
 
 * Top: ``ir`` passed (1.09% on VDD, 1.23% on VSS), so its pending row goes;
   ``slack`` setup -33.2 ps at SS (``u_idle_ctrl.lane_clk_en[0]`` to the

@@ -33,9 +33,13 @@ lane repeated the second rebuild's figures, and the top routed to 0
 violations after 2 hours 44 minutes. The top's ECO stopped in detailed
 routing on a pin without an access point (DRT-1231), began to route every
 net again and was ended by its 90-minute limit, so the checks judged the top
-as routed before the ECO. At this commit both levels' whole `signoff` runs
-were still in their last checks (DRC). Figures in so far, on the top before
-its ECO: static IR drop 1.09% on VDD and 1.23% on VSS (passes), setup -33.2
+as routed before the ECO. Its verdicts: `SIGNOFF OPEN pcu_lane: 27 passed;
+open: clocks` and `SIGNOFF FAIL pcu_top: 23 passed; failed: ir, levels,
+record; open: macros, slack, clocks, electrical`. The top's `ir` failed only
+because its pending row had nothing left to cover (the row is now removed),
+`levels` because the lane is not signed off, and `record` because the
+figures differ from `runs/signoff.csv`, which still holds the second
+rebuild's. On the top before its ECO: static IR drop 1.09% on VDD and 1.23% on VSS (passes), setup -33.2
 ps at SS on an idle-control enable to the decoder's clock gate, hold -18.7 ps
 at SS, slew over 320 ps on 290 pins at SS, clock pin slew 107 ps at TT on 3
 pins, the macro LEF difference, and 16 `scan_out` ports without a buffer.
