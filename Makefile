@@ -40,20 +40,25 @@ lock:
 
 # Sign-off from a clean checkout
 # Both levels go to GDS with their ECOs (the top's chain pulls in the
-# lane's, and -j2 lets the top place while the lane routes). Then signoff
-# runs on each level beside our own checks on the final netlists. Every
-# check runs, and the target fails if the build or any check failed. When
-# the top's ECO fails or runs out of time, the checks judge the routed top
-# as it stood before the ECO.
+# lane's, and -j3 lets the top place while the lane routes). The lane's
+# sign-off starts once the lane is finished, beside the top's routing, and
+# the top's waits for it, because the top's levels check reads the lane's
+# report. Our own checks run on the final netlists. Every check runs, and
+# the target fails if the build or any check failed. When the top's ECO
+# fails or runs out of time, the checks judge the routed top as it stood
+# before the ECO.
 signoff:
 	status=0; \
-	$(MAKE) -j2 top-eco || status=1; \
-	$(MAKE) -k -j6 signoff-lane signoff-top check-floorplan scan-map scan-sim own-checks || status=1; \
+	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
+	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-lane signoff-top
+.PHONY: signoff-lane signoff-lane-built signoff-top
 signoff-lane:
-	$(SIGNOFF) run -j 4 signoff/pcu_lane.toml --out build/signoff/pcu_lane
+	$(SIGNOFF) run -j 6 signoff/pcu_lane.toml --out build/signoff/pcu_lane
+
+signoff-lane-built: lane-abstract
+	$(MAKE) --no-print-directory signoff-lane
 
 signoff-top:
 	$(SIGNOFF) run -j 6 signoff/pcu_top.toml --out build/signoff/pcu_top

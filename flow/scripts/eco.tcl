@@ -3,13 +3,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-set ::clock_tree_built 1
-source $::env(PCU_SDC_FILE)
-set_propagated_clock [all_clocks]
 
+# The port budgets count from the mean register clock arrival when the SDC
+# is read, so the parasitics come first. Read the other way round, the
+# mean came from unloaded wires and the ECO saw setup 60 ps worse than
+# sign-off at the scan inputs.
 set parasitics $::env(PCU_ECO_PARASITICS)
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source $::env(PCU_SDC_FILE)
+set_propagated_clock [all_clocks]
 puts "eco: before, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 set block [ord::get_db_block]
@@ -18,6 +23,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Cells as they stand, so that the changed ones can be found afterwards
 set before {}
+set moved_nets {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
@@ -41,13 +47,43 @@ foreach port [get_ports scan_out*] {
         -buffer_name ${name}_buffer
 }
 
+# Clock pins beyond the slew limit
+# repair_design put a repeater on a TAP clock net and left one register
+# 122 um from it (107 ps at TT against 60). A register whose clock pin is
+# that slow and that far from its driver gets a buffer of its own beside it.
+set clock_slew_limit 70.0
+set clock_pin_buffers 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_slew_limit} {
+        continue
+    }
+    set clock_iterm [sta::sta_to_db_pin $pin]
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$clock_iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 30 * $dbu} {
+        continue
+    }
+    set suffix "slew_$clock_pin_buffers"
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_pin_$suffix -net_name clock_pin_net_$suffix
+    incr clock_pin_buffers
+    puts [format "eco: %s clock pin buffered, %.0f um from its driver" [get_full_name $pin] \
+        [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+}
+puts "eco: $clock_pin_buffers clock pin buffers"
+
 # Port registers' clocks
 # Sign-off holds every register on a port path within 5% of the period of
 # the mean clock arrival at every corner, measured as the SDC's port budgets
 # measure it. A register outside that, less a margin, moves one tree level
 # up when it is late or gets a buffer at its clock pin when it is early,
 # and keeps the change only if it lands closer to the mean.
-set moved_nets {}
 set window [expr {0.05 * [sta::time_ui_sta [get_property [get_clocks clk] period]] - 10e-12}]
 lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
 
@@ -300,76 +336,59 @@ foreach inst $changed {
         }
     }
 }
-# Neighbours of the changed cells
-# The router's pin access can fail on a routed cell beside a new or resized
-# one (DRT-1231), so the nets of every cell within 1 um of a changed cell
-# are routed again too.
-set bin [expr {5 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-}
-set reach $dbu
-set neighbour_nets 0
-foreach inst $changed {
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# Pins that lose access
+# The router can stop with DRT-1231 at a pin of an untouched cell beside a
+# new or resized one, whose access its neighbours' wires now block. That
+# cell's nets and those of every cell within 1 um of it lose their wires,
+# and the router runs again, up to four times. The guides stay.
+proc release_around {block inst} {
+    set reach [$block getDbUnitsPerMicron]
     set box [$inst getBBox]
     set x_low [expr {[$box xMin] - $reach}]
     set x_high [expr {[$box xMax] + $reach}]
     set y_low [expr {[$box yMin] - $reach}]
     set y_high [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x_low / $bin - 1}]} {$bx <= $x_high / $bin} {incr bx} {
-        for {set by [expr {$y_low / $bin - 1}]} {$by <= $y_high / $bin} {incr by} {
-            if {![dict exists $bins "$bx,$by"]} {
-                continue
-            }
-            foreach other [dict get $bins "$bx,$by"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-                    || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
-                    continue
-                }
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                        continue
-                    }
-                    set wire [$net getWire]
-                    if {$wire ne "NULL"} {
-                        odb::dbWire_destroy $wire
-                        incr rerouted
-                        incr neighbour_nets
-                    }
-                }
-            }
-        }
-    }
-}
-puts "eco: $rerouted nets to route again, $neighbour_nets of them beside changed cells"
-global_route -end_incremental
-
-# The router can stop at pin access with DRT-1231 on a net that the ECO
-# never touched. Every signal wire then goes, the guides stay, and the whole
-# level is routed again once.
-set_thread_count $::env(NUM_CORES)
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
-    if {![string match *1231* $message] && ![string match {*access point*} $message]} {
-        error $message
-    }
-    puts "eco: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
+    set released 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[[$other getMaster] isBlock] || [$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+            || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr released
+            }
         }
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    return $released
+}
+
+set_thread_count $::env(NUM_CORES)
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+        error $message
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no cell for $pin_name"
+    }
+    puts "eco: no access at $pin_name, [release_around $block $inst] nets around it to route again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
