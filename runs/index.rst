@@ -30,6 +30,9 @@ second rebuild, top         8b05452   pcu_top    GDS           met       0      
 make signoff, lane          4c97e23   pcu_lane   GDS           +6.7      0         +3.6      0         0      --
 make signoff, top           4c97e23   pcu_top    global route  -32.5     -35.5     repaired  0         0      --
 lane with cut leaves        65dcf77   pcu_lane   GDS           +9.5      0         +0.9      0         0      --
+make signoff, lane          d495c58   pcu_lane   route         --        --        --        0         0      --
+make signoff, top           d495c58   pcu_top    route         --        --        --        0         0      --
+top ECO on 4c97e23 top      d495c58   pcu_top    ECO route     +5.2      0         repaired  0         4      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -47,6 +50,7 @@ Records:
 * ``2026-12-23-full-pass.rst``: both levels rebuilt on the frozen RTL, the lane's ECO by Vt swaps and its whole sign-off, the top's tree and routing.
 * ``2026-12-23-second-rebuild.rst``: the top routed clean at a looser placement, both levels' ECOs and whole sign-off runs, and the own checks on the final netlists.
 * ``2026-12-24-clean-signoff.rst``: the first ``make signoff`` from a clean checkout, the top's cut clock leaves and the lane trial with them.
+* ``2026-12-24-second-clean-signoff.rst``: the second ``make signoff``, stopped by clashing net and cell names from the leaf cutting, and the top ECO without neighbour rip-up, which did not finish routing.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

@@ -80,8 +80,9 @@ foreach entry $leaves {
     set inst [$driver getInst]
     set input [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
     foreach members [lrange $groups 1 end] {
+        # A Verilog module holds nets and cells in one name space.
         set name "[$inst getName]_split_$splits"
-        set split_net [odb::dbNet_create $block $name]
+        set split_net [odb::dbNet_create $block ${name}_net]
         $split_net setSigType CLOCK
         set copy [odb::dbInst_create $block [$inst getMaster] $name]
         set x [expr {round([leaf_mean [lmap index $members {lindex $points $index 0}]])}]

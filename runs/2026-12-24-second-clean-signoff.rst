@@ -1,0 +1,100 @@
+Second make signoff, and the top ECO without neighbour rip-up
+=============================================================
+
+``make signoff`` ran again in a fresh clone of d495c58 with an empty
+``build/``, from 09:50 to 12:21 UTC. Beside it, the reworked top ECO of that
+commit ran on the top of the first clean run (4c97e23) as it stood before
+its ECO, with 4 threads.
+
+What changed in d495c58
+-----------------------
+
+* The lane's sign-off starts once the lane is finished, beside the top's
+  routing, and the top's waits for it. In the first clean run the top's
+  ``levels`` check ran before the lane's report existed and failed with
+  ``no run of its own has judged this GDS``, and the top's ``power_mw``
+  counted the top alone (14.42 mW against 436.42 mW recorded), which failed
+  ``record``.
+* The top ECO reads the parasitics before the constraints, since the port
+  budgets take the mean register clock arrival at the time the SDC is read.
+* Register clock pins over 70 ps at SS and more than 30 um from their
+  driver get a buffer beside them.
+* Only the nets of changed cells are routed again. A pin that loses access
+  (DRT-1231) releases the nets of its cell and its neighbours, and the router
+  runs again, up to four times. Before, the nets of every cell within 1 um of
+  a changed cell were ripped up first, and DRT-1231 led to a full reroute.
+
+The lane's ECO failed
+---------------------
+
+The lane routed to 0 violations as before. The ECO's first step, sign-off's
+own extraction, then failed::
+
+    FAIL  parasitics   0 of 3 items passed, 128 s
+        fail SS: 11 of 68712 loaded nets have no or partial parasitics (unrouted or open?):
+        clkbuf_3_5__f_u_write_queue/g_entry\[4\].entry_clk_split_1, ...
+
+and the scan shift simulation of the lane netlist showed the cause::
+
+    pcu_lane_sim.v:83413: error: 'clkbuf_leaf_11_u_datapath/clk_t2_split_8' has already been declared in this scope.
+
+The leaf cutting script (65dcf77) gave each leaf buffer copy and the net it
+drives the same name. A Verilog module holds nets and cells in one name
+space, so the written netlist is not legal. The top renames such nets before
+its netlist is written (``net_names.tcl``), the lane does not. The copies'
+nets now take the suffix ``_net``. The earlier lane trial with cut leaves ran
+only ``signoff run --only clocks,slack,electrical``, which did not show it.
+
+Without the lane's ECO there were no final lane views, so the top stopped
+after routing. It reached 0 violations in 1 h 10 min of detailed routing,
+against 2 h 43 min in the first clean run, whose tree was balanced to other
+lane views. Here 22 violations were left after the fourth iteration
+against 61, so the single-threaded iterations were short. Both sign-off
+runs and our own checks then failed on missing files, so this run gives no
+verdict.
+
+The top ECO on the first clean run's top
+----------------------------------------
+
+============================  ==================  ==================
+figure                        first clean run     d495c58 ECO
+============================  ==================  ==================
+setup seen before the ECO     -93.6 ps            -33.2 ps
+setup after repair            -53.7 ps            +5.2 ps
+cells resized for setup       1,202               50
+hold buffers                  414                 416
+clock pin buffers             --                  3
+cells new or resized          1,195               579
+nets routed again             7,240               526
+violations after iteration 0  12,875              7,438
+violations after iteration 1  1,131               613
+end                           DRT-1231, then the  4 violations from
+                              90-minute limit     iteration 27 on,
+                                                  stopped at 46
+============================  ==================  ==================
+
+With the parasitics read first, the ECO's setup figure equals sign-off's
+(-33.2 ps), and 50 resized cells meet setup with 5 ps to spare. Detailed
+routing did not converge, though. The first two iterations, which visit the
+whole die however few nets are open, took 23.5 and 26.4 minutes at 4
+threads. Most violations came from the new and resized cells' pins against
+wires already in place, and the last four sat in the spine's centre, where
+single-threaded "guides tiles" iterations and 42-minute "stubborn tiles"
+iterations made no progress. At the 90-minute mark 54 violations were left,
+so the ECO does not fit its limit either way. The same single-threaded
+iterations took 1 h 50 min of the top's own 2 h 43 min detailed route in
+the first clean run.
+
+The 416 hold buffers are what costs the routing. Most of them sit on the
+lanes' record outputs into the skid registers and on the sensor inputs,
+both in the crowded spine, and both are hold misses at FF where the top's
+tree is balanced at SS only. The next step is to take them out of the ECO:
+balance the top's registers to the lanes at FF as well in the tree hook,
+repair hold at global route with sign-off's margin, and leave the ECO with
+resizes and the few buffers that routing can take.
+
+Not checked
+-----------
+
+No whole sign-off of either level ran on d495c58. The lane's leaf cutting
+with the name fix has not been through the flow.

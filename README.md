@@ -18,35 +18,28 @@ configuration decoder, the record merge, MBIST and test access.
 the spine, the sensor stream entering on the north edge and the records
 leaving on the south edge, on M7 over the lanes.*
 
-**Status: not signed off.** The RTL is frozen at 8b05452. The latest whole
-`signoff` runs of both levels are those of the second rebuild, made stage by
-stage with the flow of 8bbcad6 and the ECO scripts of 3f6337d
-(`runs/2026-12-23-second-rebuild.rst`). There the lane fails only `clocks`,
-on one register clock pin's slew at TT, and the top fails `electrical`,
-`slack` (hold), `clocks`, `macros` and `ir`, as listed below. Fixes for the
-top's clock slew, its port registers' hold and its macro check, and for the
-lane's clock pin, have since gone into the flow and are shown at global route
-but not yet through a whole sign-off. `make signoff` is being run for the
-first time as one command, from a clean clone of 4c97e23
-(`runs/2026-12-24-clean-signoff.rst`). It has built both levels to GDS: the
-lane repeated the second rebuild's figures, and the top routed to 0
-violations after 2 hours 44 minutes. The top's ECO stopped in detailed
-routing on a pin without an access point (DRT-1231), began to route every
-net again and was ended by its 90-minute limit, so the checks judged the top
-as routed before the ECO. Its verdicts: `SIGNOFF OPEN pcu_lane: 27 passed;
-open: clocks` and `SIGNOFF FAIL pcu_top: 23 passed; failed: ir, levels,
-record; open: macros, slack, clocks, electrical`. The top's `ir` failed only
-because its pending row had nothing left to cover (the row is now removed),
-`levels` because the lane is not signed off, and `record` because the
-figures differ from `runs/signoff.csv`, which still holds the second
-rebuild's. On the top before its ECO: static IR drop 1.09% on VDD and 1.23% on VSS (passes), setup -33.2
-ps at SS on an idle-control enable to the decoder's clock gate, hold -18.7 ps
-at SS, slew over 320 ps on 290 pins at SS, clock pin slew 107 ps at TT on 3
-pins, the macro LEF difference, and 16 `scan_out` ports without a buffer.
-The lane failed only its pending `clocks` row again. Scan shift, MBIST on
-all 48 macros, the reset x-check and idle power (4.7%) passed; flat timing
-failed (setup -56.8 ps, hold -42.5 ps). The table
-gives each target against the latest measured figure.
+**Status: not signed off.** The RTL is frozen at 8b05452. The last
+`make signoff` that gave verdicts ran from a clean clone of 4c97e23
+(`runs/2026-12-24-clean-signoff.rst`). Its top ECO did not finish, so the
+checks judged the top as routed before the ECO: `SIGNOFF OPEN pcu_lane: 27
+passed; open: clocks` and `SIGNOFF FAIL pcu_top: 23 passed; failed: ir,
+levels, record; open: macros, slack, clocks, electrical`. The top's `ir`
+failed only on a pending row with nothing left to cover (IR 1.09% on VDD and
+1.23% on VSS passes, and the row is gone). `levels` and the `power_mw`
+figure in `record` failed because the top's run read the lane's report
+before the lane's run had written it. `make signoff` now runs the lane's
+sign-off first (d495c58).
+
+A second `make signoff`, from a clean clone of d495c58
+(`runs/2026-12-24-second-clean-signoff.rst`), stopped at the lane's ECO.
+The leaf buffer copies and their nets had the same names, which made the
+lane's netlist illegal, and sign-off's extraction missed 11 nets. The
+copies' nets are now named apart, which has not yet been through the
+flow. The reworked top ECO of d495c58, tried on the first clean run's top,
+met setup (+5.2 ps) and hold with 416 buffers, but its detailed routing
+did not converge. The hold buffers in the spine are the cause, so the next
+step moves hold repair ahead of routing. The table gives each target
+against the latest measured figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,7 +56,7 @@ gives each target against the latest measured figure.
 | static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
 | idle power | at most 15% of full load | 4.6% (7.9 of 173.2 mW at TT, standard cells, six lanes and the top) | `make idle-power` on the final netlists |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | lane sign-off; `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF OPEN, 27 checks passed, `clocks` open; top: SIGNOFF FAIL, 21 passed | whole sign-off of each level |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF OPEN, 27 checks passed, `clocks` open; top: SIGNOFF FAIL, 23 passed (top before its ECO) | `make signoff` of 4c97e23 |
 
 ## What is closed and what is open
 
@@ -113,10 +106,12 @@ Open (each stands in `signoff/pending`):
   two heavily loaded buffers in the top, and hold by up to 23.9 ps at FF at
   the sensor inputs and across the lane boundary, where the top's registers
   are balanced to the lanes at SS only.
-* `make signoff` from a clean checkout ran once (4c97e23) with the ECO failed. The
-  top's ECO, which rips up the nets around every changed cell, stopped on
-  DRT-1231 at a skid register's pin and fell back to routing the whole top
-  again, which does not fit its time limit.
+* `make signoff` from a clean checkout: the run of 4c97e23 gave the
+  verdicts above with the top's ECO failed, and the run of d495c58 stopped at
+  the lane's ECO on the clashing names. The top's ECO places about 580 new
+  and resized cells in the routed spine, and detailed routing around them
+  does not converge within its 90 minutes. Hold at FF has to be repaired
+  before routing, with the top's tree balanced to the lanes at FF as well.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
@@ -169,7 +164,7 @@ targets:
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs, then `signoff run` on each level beside the floorplan check, scan map and simulation and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
 | `make smoke` | the lane and top smoke benches |
 
 The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
