@@ -88,10 +88,39 @@ the first clean run.
 The 416 hold buffers are what costs the routing. Most of them sit on the
 lanes' record outputs into the skid registers and on the sensor inputs,
 both in the crowded spine, and both are hold misses at FF where the top's
-tree is balanced at SS only. The next step is to take them out of the ECO:
-balance the top's registers to the lanes at FF as well in the tree hook,
-repair hold at global route with sign-off's margin, and leave the ECO with
-resizes and the few buffers that routing can take.
+tree is balanced at SS only. The next step is to take them out of the ECO by
+repairing hold before routing against the finished lane's views (below), and
+to leave the ECO with resizes and the few buffers that routing can take.
+
+Why the top misses hold at FF
+-----------------------------
+
+The top's tree and its routing read the globally routed lane's views, and
+only the final report reads the finished lane's. The two differ by far more
+than the tree's balance. From the first clean run, clock to
+``rec_data[53]`` at the smallest load:
+
+=======  ==================  ==============
+corner   globally routed     finished lane
+=======  ==================  ==============
+FF       364.8 ps            313.3 ps
+SS       631.7 ps            532.2 ps
+=======  ==================  ==============
+
+The finished lane's outputs come 51 ps earlier at FF, so the skid registers
+that the flow repaired to a 10 ps hold margin miss by some 30 ps. Timed again
+with the finished lane's views, the first clean run's globally routed top
+(``hold_measure.tcl`` outside the repository, estimated wires) reads::
+
+    measure slow max: worst -28.539837, 1 violators, 0 from lane pins
+    measure fast min: worst -30.344950, 98 violators, 98 from lane pins
+
+which matches sign-off's -32.8 ps at FF on the routed top. The fix is to
+build the top's tree and routing on the finished lane's views, so that the
+flow repairs hold where sign-off finds it and the ECO has little left to
+place in the spine. The top then starts its tree when the lane is finished,
+about 50 minutes later than now, which the top's detailed routing had
+covered anyway.
 
 Not checked
 -----------

@@ -37,8 +37,11 @@ lane's netlist illegal, and sign-off's extraction missed 11 nets. The
 copies' nets are now named apart, which has not yet been through the
 flow. The reworked top ECO of d495c58, tried on the first clean run's top,
 met setup (+5.2 ps) and hold with 416 buffers, but its detailed routing
-did not converge. The hold buffers in the spine are the cause, so the next
-step moves hold repair ahead of routing. The table gives each target
+did not converge. The hold buffers in the spine are the cause. They are
+needed because the top's tree and routing read the globally routed lane's
+views, whose clock-to-output at FF is 51 ps longer than the finished
+lane's, so the next step builds the top's tree on the finished lane's
+views. The table gives each target
 against the latest measured figure.
 
 | target | specification | measured | run |
@@ -110,8 +113,10 @@ Open (each stands in `signoff/pending`):
   verdicts above with the top's ECO failed, and the run of d495c58 stopped at
   the lane's ECO on the clashing names. The top's ECO places about 580 new
   and resized cells in the routed spine, and detailed routing around them
-  does not converge within its 90 minutes. Hold at FF has to be repaired
-  before routing, with the top's tree balanced to the lanes at FF as well.
+  does not converge within its 90 minutes. Most of them are hold buffers on
+  the lanes' outputs at FF, which the flow did not see because its tree and
+  routing read the globally routed lane's views (clock to output 51 ps
+  longer at FF than the finished lane's).
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
