@@ -124,30 +124,22 @@ top-place: top-floorplan
 	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$mode || exit 1; \
 	done
 
-# Views of the globally routed lane, with its clock tree, for the top's
-# tree and routing, so that the top routes while the lane does
-LANE_GRT_VIEWS = $(LANE_WORK)/grt_views
-.PHONY: lane-grt-abstract
-lane-grt-abstract: lane-grt
-	for corner in slow typical fast; do \
-	  $(LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=grt ABSTRACT_DIR=$(LANE_GRT_VIEWS) SIGNOFF_MODE=func \
-	    PCU_TIMING_VIEW=1 run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl \
-	    RUN_LOG_NAME_STEM=lane_grt_abstract_$$corner || exit 1; \
-	done
-
-# From the tree on, the trunk is balanced to the lane's clock latency, which
-# the globally routed lane's views carry. ORFS's own targets would take the
-# other lane Liberty for a changed synthesis input, so its do- steps run.
-# The tree hooks (top_cts_pre.tcl, top_cts_post.tcl) build the trunk,
-# balance it against the lane views and repair timing after the tree.
-top-cts: top-place lane-grt-abstract
-	$(TOP_ORFS) LANE_RESULTS=$(LANE_GRT_VIEWS) SIGNOFF_MODE=all do-cts
+# From the tree on, the top reads the finished lane's views. The trunk is
+# balanced to the lane's clock latency in them, and hold at the lane
+# outputs is repaired against them. The globally routed lane's views gave
+# a clock to output 51 ps longer at FF than the finished lane's, so the top
+# met hold in the flow and missed it by 33 ps in sign-off. ORFS's own
+# targets would take the other lane Liberty for a changed synthesis input,
+# so its do- steps run. The tree hooks (top_cts_pre.tcl, top_cts_post.tcl)
+# build the trunk, balance it against the lane views and repair timing after
+# the tree.
+top-cts: top-place lane-abstract
+	$(TOP_ORFS) SIGNOFF_MODE=all do-cts
 
 top-route: top-cts
-	$(TOP_ORFS) LANE_RESULTS=$(LANE_GRT_VIEWS) SIGNOFF_MODE=all do-route
+	$(TOP_ORFS) SIGNOFF_MODE=all do-route
 
-# The final report, GDS merge and ECO read the routed lane.
-top-final: top-route lane-abstract
+top-final: top-route
 	$(TOP_ORFS) SIGNOFF_MODE=all do-finish do-gds
 
 # ECO on the routed top, in func mode: in the flow's combined mode the port

@@ -119,8 +119,30 @@ which matches sign-off's -32.8 ps at FF on the routed top. The fix is to
 build the top's tree and routing on the finished lane's views, so that the
 flow repairs hold where sign-off finds it and the ECO has little left to
 place in the spine. The top then starts its tree when the lane is finished,
-about 50 minutes later than now, which the top's detailed routing had
+about 50 minutes later than before, which the top's detailed routing had
 covered anyway.
+
+The top's tree and global routing were run again on the first clean run's
+placement with the finished lane's views (the flow of this change, 7
+threads), and both globally routed tops were timed with the finished
+views:
+
+=============================  ===================  ===================
+figure                         tree on routed-lane  tree on finished
+                               views estimated at   lane's views
+                               global route
+=============================  ===================  ===================
+hold buffers, tree stage       3,350                3,333
+hold buffers, global route     544                  611
+flow's setup at global route   -32.5 ps             -17.5 ps
+hold at FF, finished views     -30.3 ps, 98 ends    met, 0 ends
+setup at SS, finished views    -28.5 ps, 1 end      -33.5 ps, 28 ends
+=============================  ===================  ===================
+
+Hold at the lane outputs is met before routing, at the cost of 50 more
+hold buffers in the flow. Setup at SS in ``func`` reads a few ps worse,
+which the ECO's resizing covered on the old top (50 cells for -33.2 ps).
+Neither top has been routed or signed off with this change.
 
 Not checked
 -----------

@@ -15,16 +15,11 @@ if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
 }
 
 # The routed lane is read with its clock tree and extracted parasitics, the
-# globally routed one with its tree and wires estimated from the routing
-# guides, the placed one with ideal clocks and estimated wires.
+# placed one with ideal clocks and estimated wires.
 set stage $::env(ABSTRACT_STAGE)
 switch $stage {
     final {
         read_db $::env(RESULTS_DIR)/6_final.odb
-        set ::clock_tree_built 1
-    }
-    grt {
-        read_db $::env(RESULTS_DIR)/5_1_grt.odb
         set ::clock_tree_built 1
     }
     place {
@@ -40,10 +35,6 @@ switch $stage {
     final {
         set_propagated_clock [all_clocks]
         read_spef $::env(RESULTS_DIR)/6_final.spef
-    }
-    grt {
-        set_propagated_clock [all_clocks]
-        estimate_parasitics -global_routing
     }
     place {
         estimate_parasitics -placement

@@ -40,8 +40,9 @@ met setup (+5.2 ps) and hold with 416 buffers, but its detailed routing
 did not converge. The hold buffers in the spine are the cause. They are
 needed because the top's tree and routing read the globally routed lane's
 views, whose clock-to-output at FF is 51 ps longer than the finished
-lane's, so the next step builds the top's tree on the finished lane's
-views. The table gives each target
+lane's. The top's tree and routing now read the finished lane's views
+(0 hold misses at FF at global route against 98), which has not yet been
+through a whole run. The table gives each target
 against the latest measured figure.
 
 | target | specification | measured | run |
