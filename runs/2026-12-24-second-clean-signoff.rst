@@ -142,7 +142,10 @@ setup at SS, finished views    -28.5 ps, 1 end      -33.5 ps, 28 ends
 Hold at the lane outputs is met before routing, at the cost of 50 more
 hold buffers in the flow. Setup at SS in ``func`` reads a few ps worse,
 which the ECO's resizing covered on the old top (50 cells for -33.2 ps).
-Neither top has been routed or signed off with this change.
+The top built on the finished lane's views was then routed in detail (7
+threads). It reached 0 violations in 1 h 11 min over 22 iterations, with 52
+violations left after the fourth, against 61 and 2 h 43 min in the first
+clean run. It has had no ECO and no sign-off.
 
 Not checked
 -----------
