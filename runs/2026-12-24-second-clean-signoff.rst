@@ -147,6 +147,18 @@ threads). It reached 0 violations in 1 h 11 min over 22 iterations, with 52
 violations left after the fourth, against 61 and 2 h 43 min in the first
 clean run. It has had no ECO and no sign-off.
 
+The lane with the name fix
+--------------------------
+
+``make lane-abstract`` from a clean clone of 436d8c7 (8 threads, beside the
+top trial) routed the lane to 0 violations in 1 h 00 min of detailed
+routing, and sign-off's extraction in the lane ECO then passed::
+
+    PASS  parasitics   3 of 3 items passed, 130 s
+
+The ECO's Vt swaps left setup at +9.5 ps and hold at +2.3 ps by the flow's
+own measure. No whole sign-off of this lane was run.
+
 Not checked
 -----------
 

@@ -33,6 +33,8 @@ lane with cut leaves        65dcf77   pcu_lane   GDS           +9.5      0      
 make signoff, lane          d495c58   pcu_lane   route         --        --        --        0         0      --
 make signoff, top           d495c58   pcu_top    route         --        --        --        0         0      --
 top ECO on 4c97e23 top      d495c58   pcu_top    ECO route     +5.2      0         repaired  0         4      --
+lane with the name fix      436d8c7   pcu_lane   GDS           +9.5      0         +2.3      0         0      --
+top on finished lane views  45ade68   pcu_top    route         -17.5     --        repaired  0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and

@@ -34,8 +34,8 @@ A second `make signoff`, from a clean clone of d495c58
 (`runs/2026-12-24-second-clean-signoff.rst`), stopped at the lane's ECO.
 The leaf buffer copies and their nets had the same names, which made the
 lane's netlist illegal, and sign-off's extraction missed 11 nets. The
-copies' nets are now named apart, which has not yet been through the
-flow. The reworked top ECO of d495c58, tried on the first clean run's top,
+copies' nets are now named apart, and the lane rebuilt with that passed
+sign-off's extraction (436d8c7, no whole sign-off yet). The reworked top ECO of d495c58, tried on the first clean run's top,
 met setup (+5.2 ps) and hold with 416 buffers, but its detailed routing
 did not converge. The hold buffers in the spine are the cause. They are
 needed because the top's tree and routing read the globally routed lane's
