@@ -231,6 +231,18 @@ if {[info exists ::env(PCU_ECO_REROUTE)]} {
     }
 }
 
+# Nets that the repair makes or changes take the placement estimate,
+# every other net sign-off's extraction again. Without an estimate the
+# resizer saw no wire on its new nets, and the f179e8d ECO drove 49 fF
+# with BUFx2 slew buffers (704 ps at SS in sign-off). The global route's
+# estimate fails on nets that the inserts above have changed (RSZ-0074),
+# and insert_buffer with an estimate in place stops on a division by zero
+# in the legaliser, so the estimate comes after the inserts and the skew
+# buffers below are made in the database.
+estimate_parasitics -placement
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+
 # Slew and capacitance
 # With sign-off's extraction, long nets at the top's edges and across the
 # spine miss the slew limit, so the design rules are mended first.
@@ -244,6 +256,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buf
 # through buffers at its clock pin, one at a time, as long as the paths it
 # launches and hold at its own inputs keep the added delay plus the margin.
 set skew_margin 5.0
+set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set skew_buffers 0
 # A new buffer invalidates the timer's path objects, so the endpoints are
 # kept by name.
@@ -284,9 +297,17 @@ foreach end_name $skew_ends {
         set arrival [get_property $clock_pin arrival_max_rise]
         set location [[sta::sta_to_db_inst $register] getLocation]
         set suffix [string map {[ _ ] {} / _ $ _ \\ {}} $name]
-        insert_buffer -load_pins [list $clock_pin] -buffer_cell BUFx2_ASAP7_75t_L \
-            -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
-            -buffer_name skew_${step}_$suffix -net_name skew_clk_${step}_$suffix
+        set clock_iterm [sta::sta_to_db_pin $clock_pin]
+        set skew_net [odb::dbNet_create $block skew_clk_${step}_$suffix]
+        $skew_net setSigType CLOCK
+        set skew_inst [odb::dbInst_create $block $skew_master skew_${step}_$suffix]
+        $skew_inst setLocation {*}$location
+        $skew_inst setPlacementStatus PLACED
+        set upper [$clock_iterm getNet]
+        $clock_iterm disconnect
+        [$skew_inst findITerm A] connect $upper
+        [$skew_inst findITerm Y] connect $skew_net
+        $clock_iterm connect $skew_net
         incr skew_buffers
         puts [format "eco: %s clock %.1f ps later, setup %.1f ps before" $name \
             [expr {[get_property $clock_pin arrival_max_rise] - $arrival}] $slack]
