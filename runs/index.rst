@@ -35,6 +35,11 @@ make signoff, top           d495c58   pcu_top    route         --        --     
 top ECO on 4c97e23 top      d495c58   pcu_top    ECO route     +5.2      0         repaired  0         4      --
 lane with the name fix      436d8c7   pcu_lane   GDS           +9.5      0         +2.3      0         0      --
 top on finished lane views  45ade68   pcu_top    route         -17.5     --        repaired  0         0      --
+make signoff, lane          f179e8d   pcu_lane   GDS           +9.5      0         +2.7      0         0      --
+make signoff, top           f179e8d   pcu_top    GDS, ECO      -222.6    -368.4    -9.7      0         0      --
+finished-view top, no ECO   45ade68   pcu_top    GDS           -41.8     -402.3    -29.0     0         0      --
+hold margin trial           f179e8d   pcu_top    global route  -19.3     -19.3     repaired  0         --     --
+ECO with wire estimate      5fd6e9a   pcu_top    GDS, ECO      -83.8     -455.6    -9.6      0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -53,6 +58,7 @@ Records:
 * ``2026-12-23-second-rebuild.rst``: the top routed clean at a looser placement, both levels' ECOs and whole sign-off runs, and the own checks on the final netlists.
 * ``2026-12-24-clean-signoff.rst``: the first ``make signoff`` from a clean checkout, the top's cut clock leaves and the lane trial with them.
 * ``2026-12-24-second-clean-signoff.rst``: the second ``make signoff``, stopped by clashing net and cell names from the leaf cutting, and the top ECO without neighbour rip-up, which did not finish routing.
+* ``2026-12-24-third-clean-signoff.rst``: the third ``make signoff``, the lane's first SIGNOFF PASS, the top's ECO that finished, its under-sized slew buffers, and the estimate against extraction at the top.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

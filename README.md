@@ -18,49 +18,45 @@ configuration decoder, the record merge, MBIST and test access.
 the spine, the sensor stream entering on the north edge and the records
 leaving on the south edge, on M7 over the lanes.*
 
-**Status: not signed off.** The RTL is frozen at 8b05452. The last
-`make signoff` that gave verdicts ran from a clean clone of 4c97e23
-(`runs/2026-12-24-clean-signoff.rst`). Its top ECO did not finish, so the
-checks judged the top as routed before the ECO: `SIGNOFF OPEN pcu_lane: 27
-passed; open: clocks` and `SIGNOFF FAIL pcu_top: 23 passed; failed: ir,
-levels, record; open: macros, slack, clocks, electrical`. The top's `ir`
-failed only on a pending row with nothing left to cover (IR 1.09% on VDD and
-1.23% on VSS passes, and the row is gone). `levels` and the `power_mw`
-figure in `record` failed because the top's run read the lane's report
-before the lane's run had written it. `make signoff` now runs the lane's
-sign-off first (d495c58).
+**Status: the lane is signed off, the top is not.** The RTL is frozen at
+8b05452. The last `make signoff` ran from a clean clone of f179e8d
+(`runs/2026-12-24-third-clean-signoff.rst`) and built both levels to GDS
+with their ECOs in 5 h 7 min. The lane passed every check but `clocks`, which
+failed only because its pending row had nothing left to cover. With the row
+removed (2cb045d), the whole sign-off of that lane database gives
+`SIGNOFF PASS pcu_lane: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, goals` (`lock` has nothing to compare in a fresh clone).
 
-A second `make signoff`, from a clean clone of d495c58
-(`runs/2026-12-24-second-clean-signoff.rst`), stopped at the lane's ECO.
-The leaf buffer copies and their nets had the same names, which made the
-lane's netlist illegal, and sign-off's extraction missed 11 nets. The
-copies' nets are now named apart, and the lane rebuilt with that passed
-sign-off's extraction (436d8c7, no whole sign-off yet). The reworked top ECO of d495c58, tried on the first clean run's top,
-met setup (+5.2 ps) and hold with 416 buffers, but its detailed routing
-did not converge. The hold buffers in the spine are the cause. They are
-needed because the top's tree and routing read the globally routed lane's
-views, whose clock-to-output at FF is 51 ps longer than the finished
-lane's. The top's tree and routing now read the finished lane's views
-(0 hold misses at FF at global route against 98), which has not yet been
-through a whole run. The table gives each target
-against the latest measured figure.
+The top's run gave `SIGNOFF FAIL pcu_top: 23 passed; failed: macros, ir,
+levels, record; open: slack, clocks, electrical`. `macros` and `levels`
+failed for the same kind of reason (a stale row, and the lane's report
+that said FAIL). `record` failed because the figures moved, and
+`runs/signoff.csv` has been renewed from that database. `ir` is a real miss
+(3.60% on VDD and 3.88% on VSS against 2.0%), which the previous run had
+hidden by counting the lanes without their power. The top's setup miss
+(-222.6 ps on 5 endpoints) comes from the top ECO itself, whose slew buffers
+were sized with no wire on the nets they made. The ECO now estimates those
+wires (5fd6e9a). Tried on the same routed top, that takes setup to -83.8 ps
+on 24 endpoints and the worst slew from 745 to 573 ps, which is not yet
+enough. The table gives each target against the latest
+measured figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +6.7 ps at SS, hold +3.6 ps at FF; top: setup met, hold -30.6 ps at FF (149 endpoints, sensor inputs) | whole sign-off of each level after its ECO |
-| flat timing | every mode, extracted parasitics | func and mbist: setup -19.4 ps at SS (a lane reset pin), hold -16.3 ps at FF (a sensor input); shift: hold -23.9 ps at FF; every driver with a load annotated | `make flat-timing` on the second rebuild's final netlists, after the fix of 25ef851 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps at SS, hold +2.7 ps at FF; top after its ECO: setup -222.6 ps at SS (5 endpoints, ECO slew buffers sized without wire), hold -9.7 ps at FF (6 endpoints, sensor inputs) | `make signoff` of f179e8d |
+| flat timing | every mode, extracted parasitics | func and mbist: setup -303.6 ps at SS (the same ECO buffers), hold -14.0 ps at FF (a skid register into lane 0's scan input); shift: hold -14.0 ps at FF | `make flat-timing` in the `make signoff` of f179e8d |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core) | `make check-floorplan` on the first rebuild |
-| channels and spine | at most 12 um | channels 9.936 um, spine 11.88 um | `make check-floorplan` on the first rebuild |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on the first rebuild |
-| SLVT share | at most 25% of cells | lane 18.6%, top 17.7%, whole design 18.5% | `make slvt-share` on the final netlists |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit alone | `make mbist-netlist` |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` on the final netlists |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on the final netlists |
-| static IR drop | lane 1.0%, top 2.0% | lane passed; top 3.59% on VDD and 3.87% on VSS at the east lanes | whole sign-off of each level |
-| idle power | at most 15% of full load | 4.6% (7.9 of 173.2 mW at TT, standard cells, six lanes and the top) | `make idle-power` on the final netlists |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; coverage 100% lines, 99.4% branches | lane sign-off; `signoff run --only mutants` |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF OPEN, 27 checks passed, `clocks` open; top: SIGNOFF FAIL, 23 passed (top before its ECO) | `make signoff` of 4c97e23 |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` and the lane sign-off in the `make signoff` of f179e8d |
+| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` in the `make signoff` of f179e8d |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` in the `make signoff` of f179e8d |
+| SLVT share | at most 25% of cells | lane 18.6%, top 15.5%, whole design 18.4% | `make slvt-share` in the `make signoff` of f179e8d |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` in the `make signoff` of f179e8d |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` in the `make signoff` of f179e8d |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` in the `make signoff` of f179e8d |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 3.60% on VDD and 3.88% on VSS | whole sign-off of each level in the `make signoff` of f179e8d |
+| idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; lane coverage 100% lines, 99.7% branches | lane sign-off of f179e8d; top `signoff run --only mutants` |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: SIGNOFF FAIL, 23 checks passed | `make signoff` of f179e8d, and the lane's run again at 2cb045d |
 
 ## What is closed and what is open
 
@@ -78,46 +74,44 @@ Closed:
   (`doc/scan_map.rst`), the lane's designed clock tree with `clk_en_q` on the
   registers' mean, both levels routed to GDS with ECOs, and the lane's
   abstract views.
-* In the lane's whole sign-off, every check but `clocks`. In the top's,
-  among others `lvs`, `parasitics`, `corners`, `grid`, and, with the
-  configuration of this commit, `crossings` and `equiv`.
+* The lane's whole sign-off (SIGNOFF PASS, 28 checks, on the lane database of the `make signoff`
+  of f179e8d). In the top's, among others
+  `lvs`, `drc`, `parasitics`, `corners`, `grid`, `crossings`, `equiv`,
+  `power`, `routing` and `sdc`.
+* `make signoff` from a clean checkout builds both levels to GDS with their
+  ECOs and runs every check (5 h 7 min for f179e8d). The top builds its
+  tree and routing on the finished lane's views, and its ECO routes to 0
+  violations.
 * MBIST on every macro of the assembled final netlists, the four-state reset
-  simulation, the SLVT share, idle power (4.6%), and the scan shift through
+  simulation, the SLVT share, idle power (4.9%), and the scan shift through
   every chain of both levels.
 
 Open (each stands in `signoff/pending`):
 
-* Lane: one register clock pin's slew at TT, 61.8 ps against 60. The
-  register sat 95 um from its leaf buffer. The tree hook now cuts leaf nets
-  wider than 50 um (65dcf77). A trial lane with this change, routed clean,
-  passed `signoff run --only clocks,slack,electrical` before any ECO, with
-  33.5 ps at worst; it has not had a whole sign-off.
-* Top, whole sign-off of the second rebuild: hold at the sensor inputs at FF
-  (-30.6 ps, 149 endpoints), where the port registers' branch arrived 63 ps
-  late at FF although it was balanced at SS; slew over 320 ps on 169 pins at
-  SS; clock pin slew up to 227 ps at TT on leaf nets up to 250 um wide; port
-  skew 49.7 ps against 45.95 ps; the lane LEF in the top's database differed
-  from the final one in its obstructions; static IR drop of 3.9% against 2%.
-  Since then the port branch has two repeaters and every leaf net is cut to
-  50 um (4c97e23), and the lane abstract gives the same LEF at every stage
-  (0093b61). At global route on the same placement the worst clock pin slew
-  went from 228.7 to 51.6 ps at SS and the input port registers from up to
-  +58.9 to +38.5 ps from the mean at FF, but setup after the router's repair
-  went from -6.4 to -32.5 ps on the scan input of chain 11.
-* IR drop: 3.9% on the second rebuild, 1.23% on the clean run's top before
-  its ECO, which passes; its pending row is removed.
-* Flat timing misses setup by 19.4 ps at SS on a lane reset pin fed through
-  two heavily loaded buffers in the top, and hold by up to 23.9 ps at FF at
-  the sensor inputs and across the lane boundary, where the top's registers
-  are balanced to the lanes at SS only.
-* `make signoff` from a clean checkout: the run of 4c97e23 gave the
-  verdicts above with the top's ECO failed, and the run of d495c58 stopped at
-  the lane's ECO on the clashing names. The top's ECO places about 580 new
-  and resized cells in the routed spine, and detailed routing around them
-  does not converge within its 90 minutes. Most of them are hold buffers on
-  the lanes' outputs at FF, which the flow did not see because its tree and
-  routing read the globally routed lane's views (clock to output 51 ps
-  longer at FF than the finished lane's).
+* Top slack and slew: the top ECO's slew buffers and port clock moves were
+  sized with no wire on the nets they made (the resizer had no estimate
+  source), so BUFx2 drove up to 49 fF. That gives setup -222.6 ps at SS
+  from `scan_in[10]`, 22 pins over the 320 ps slew limit, and the flat
+  timing's -303.6 ps. With the wire estimate (5fd6e9a) the same net gets
+  BUFx16f repeaters, but its last 48 fF of wire still gives 573 ps at the
+  scan input, and the inputs of 13 `clk_registers` and 6 `clk_decoder` leaf
+  buffers sit at 326 to 450 ps in both versions, which is a fault of the
+  tree, not of the ECO.
+  Hold at FF is -9.7 ps on 6 sensor inputs, against -32.8 ps before the top
+  read the finished lane's views.
+* Top hold correlation: before any ECO, the flow's wire estimate reads hold
+  at FF up to 34 ps better than extraction on the lane input pins, the
+  stream registers and the TAP reset synchroniser, while the median endpoint
+  agrees within 1 ps. The ECO then has to add some 350 hold buffers.
+* Top clocks: port register skew 51.5 ps against 45.95 ps on 7 of 273 port
+  registers after the ECO's clock moves.
+* Top IR drop: 3.60% on VDD and 3.88% on VSS against the top's 2.0%. The
+  grid has not changed since the second rebuild (3.59% and 3.87%). The
+  first clean run's 1.09% had counted the lanes without their power, and
+  its pending row was removed on that figure in error. It is back.
+* Flat timing: the ECO's under-sized buffers above, and hold -14.0 ps at FF
+  from a skid register into lane 0's scan input and into lane 3's reset
+  register.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
