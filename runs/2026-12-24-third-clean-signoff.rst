@@ -286,3 +286,7 @@ What was not run
 * The top ECO of f179e8d on ``top_final_views`` was stopped in its second
   attempt, so whether it would have converged there is not known.
 * The top's IR drop was not worked on in this session.
+* The top's mutant check passes with two control survivors, 91
+  (``rtl/pcu_tap.sv:204``, ``instruction_next == STATUS`` stuck at 1) and 97
+  (``rtl/pcu_mbist.sv:153``, ``!rst_n`` stuck at 0). No test for them was
+  written in this session.

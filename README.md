@@ -55,7 +55,7 @@ measured figure.
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` in the `make signoff` of f179e8d |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 3.60% on VDD and 3.88% on VSS | whole sign-off of each level in the `make signoff` of f179e8d |
 | idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), top 30 of 30; lane coverage 100% lines, 99.7% branches | lane sign-off of f179e8d; top `signoff run --only mutants` |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d |
 | sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: SIGNOFF FAIL, 23 checks passed | `make signoff` of f179e8d, and the lane's run again at 2cb045d |
 
 ## What is closed and what is open
@@ -112,6 +112,12 @@ Open (each stands in `signoff/pending`):
 * Flat timing: the ECO's under-sized buffers above, and hold -14.0 ps at FF
   from a skid register into lane 0's scan input and into lane 3's reset
   register.
+* Two control mutants survive the top's bench (the same two in the
+  make signoff run and the rerun): 91, `rtl/pcu_tap.sv:204`,
+  `instruction_next == STATUS` stuck at 1 in `u_tap.snapshot_request`, and
+  97, `rtl/pcu_mbist.sv:153`, `!rst_n` stuck at 0 in a lane's
+  `u_mbist.compare_access`. The check passes, but each needs a test that
+  kills it, which has not been written yet.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
