@@ -118,6 +118,12 @@ Taken one at a time:
 * Port skew: the ECO moved 21 port registers' clocks by its own measure,
   and after routing ``capture_syndrome[31]`` sits 51.5 ps after the mean.
 
+With the rows updated, the csv renewed and the lane's passing report in
+place, the top's whole sign-off of the same database was run again from a
+clone of 2253246 (22:56 to 00:24)::
+
+    SIGNOFF OPEN pcu_top (not signed off): 26 passed; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt
+
 Our own checks on the final netlists:
 
 ========================  ==========================================================

@@ -31,7 +31,10 @@ The top's run gave `SIGNOFF FAIL pcu_top: 23 passed; failed: macros, ir,
 levels, record; open: slack, clocks, electrical`. `macros` and `levels`
 failed for the same kind of reason (a stale row, and the lane's report
 that said FAIL). `record` failed because the figures moved, and
-`runs/signoff.csv` has been renewed from that database. `ir` is a real miss
+`runs/signoff.csv` has been renewed from that database. The top's whole
+sign-off of the same database, run again from a clone of 2253246 with the
+lane's passing report, gives `SIGNOFF OPEN pcu_top: 26 passed; open: ir,
+slack, clocks, electrical`, so every miss stands in `signoff/pending`. `ir` is a real miss
 (3.60% on VDD and 3.88% on VSS against 2.0%), which the previous run had
 hidden by counting the lanes without their power. The top's setup miss
 (-222.6 ps on 5 endpoints) comes from the top ECO itself, whose slew buffers
@@ -56,7 +59,7 @@ measured figure.
 | static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 3.60% on VDD and 3.88% on VSS | whole sign-off of each level in the `make signoff` of f179e8d |
 | idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: SIGNOFF FAIL, 23 checks passed | `make signoff` of f179e8d, and the lane's run again at 2cb045d |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: SIGNOFF OPEN, 26 checks passed, `ir`, `slack`, `clocks` and `electrical` open | `make signoff` of f179e8d; lane again at 2cb045d, top again at 2253246 |
 
 ## What is closed and what is open
 
