@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.8
+
+# outline at RTL freeze: 214.704 x 157.68 um, 52% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 33860

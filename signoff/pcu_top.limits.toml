@@ -81,3 +81,8 @@ max = 1088
 [[goal]]
 figure = "bench_wells_per_frame"
 min = 1024
+
+# outline at RTL freeze: 673.92 x 336.96 um, from 52% per lane
+[[goal]]
+figure = "die_area_um2"
+max = 227100
