@@ -603,8 +603,10 @@ def check_scan(report, block, level):
             if [inst.getId() for inst in visited] != [inst.getId() for inst in lanes]:
                 problems.append(f"chain {chain} runs through lanes {[inst.getName() for inst in visited]}, "
                                 f"expected {[inst.getName() for inst in lanes]}")
-            elif lanes and (kinds.index("lane") != len(flops) or kinds[-1] != "lane"):
-                problems.append(f"chain {chain} does not take all its top flops ahead of the lanes")
+            elif lanes and kinds[-1] != "lane":
+                problems.append(f"chain {chain} leaves the last lane for the top's flops")
+            elif flops and "lane" in kinds[kinds.index("flop"):len(kinds) - kinds[::-1].index("flop")]:
+                problems.append(f"chain {chain} splits its top flops among the lanes")
 
     # Coverage
     flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
@@ -630,7 +632,7 @@ def check_scan(report, block, level):
         report.item("scan chains", False, "; ".join(problems[:12]) +
                     (f" and {len(problems) - 12} more" if len(problems) > 12 else ""))
         return
-    where = "" if level == "pcu_lane" else f", then lanes {', '.join(lane_index(inst) for inst in lanes)}"
+    where = "" if level == "pcu_lane" else f" in one run among lanes {', '.join(lane_index(inst) for inst in lanes)}"
     ending = "through a lockup latch at its pin" if level == "pcu_lane" else "from the last lane"
     report.item("scan chains", True,
                 f"{SCAN_CHAINS} chains of {min(lengths)} to {max(lengths)} flops{where}, each from scan_in[i] "

@@ -80,12 +80,14 @@ def main():
         "clock gates, and the chains shift at 100 MHz. ``SDFH`` has only a ``QN`` output, so each flop "
         "inverts and a chain of odd length returns its pattern inverted.")
     lines += paragraph(
-        "Chain ``i`` of the assembled design runs from the top's ``scan_in[i]`` through the top's own chain "
-        f"``i``, then through chain ``i`` of each lane in the order {path}, and leaves at the top's "
-        "``scan_out[i]``. The scan ports sit on the west edge at the spine, so this order runs east along "
-        "the north row of lanes and back west along the south row. A chain enters and leaves a lane only "
-        "at the lane's ``scan_in[i]`` and ``scan_out[i]``, and no chain ends on the first stage of a "
-        "synchroniser.")
+        "Chain ``i`` of the assembled design runs from the top's ``scan_in[i]`` through chain ``i`` of "
+        f"each lane in the order {path}, and leaves at the top's ``scan_out[i]``. The scan ports sit on "
+        "the west edge at the spine, so this order runs east along the north row of lanes and back west "
+        "along the south row. The top's own chain ``i`` goes in among the north lanes where the chain "
+        "passes the x of its stripe, so that no chain crosses the die from its port to reach its flops. "
+        "A chain enters and leaves a lane only at the lane's ``scan_in[i]`` and ``scan_out[i]``, and no "
+        "chain ends on the first stage of a synchroniser. A hop from a port longer than 60 um gets "
+        "repeaters every 60 um at most.")
     lines += ["Summary", "-------", ""]
     lines += table(
         ["level", "chains", "flops per chain", "scan flops", "wire per chain (um)"],
@@ -114,13 +116,18 @@ def main():
     )
     lines += ["Top chains", "----------", ""]
     lines += paragraph(
-        "The top's segment of chain ``i`` starts at ``scan_in[i]`` and ends at lane "
-        f"{order[0]}'s ``scan_in[i]``. The ties that the synthesised netlist puts on the lanes' "
-        f"``scan_in`` pins are removed, and lane {order[-1]}'s ``scan_out[i]`` drives the top's "
+        "The column \"after lane\" names the lane whose ``scan_out[i]`` feeds the top's own segment, "
+        "or the port where the segment comes first. The ties that the synthesised netlist puts on the "
+        f"lanes' ``scan_in`` pins are removed, and lane {order[-1]}'s ``scan_out[i]`` drives the top's "
         "``scan_out[i]``.")
+
+    def after(chain):
+        at = chain["own_after"]
+        return f"``scan_in[{chain['chain']}]``" if at == 0 else f"lane {order[at - 1]}"
+
     lines += table(
-        ["chain", "own flops", "first flop", "last flop", "lane flops", "total", "wire (um)"],
-        [[chain["chain"], chain["flops"], name(chain["first"]), name(chain["last"]),
+        ["chain", "own flops", "after lane", "first flop", "last flop", "lane flops", "total", "wire (um)"],
+        [[chain["chain"], chain["flops"], after(chain), name(chain["first"]), name(chain["last"]),
           f"{len(order)} x {inside}", total, f"{chain['wire_um']:.0f}"]
          for chain, inside, total in zip(top["chains"], lane_lengths, totals)],
     )

@@ -78,27 +78,11 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
 }
 puts "eco: $clock_pin_buffers clock pin buffers"
 
-# Port registers' clocks
-# Sign-off holds every register on a port path within 5% of the period of
-# the mean clock arrival at every corner, measured as the SDC's port budgets
-# measure it. A register outside that, less a margin, moves one tree level
-# up when it is late or gets a buffer at its clock pin when it is early,
-# and keeps the change only if it lands closer to the mean.
-set window [expr {0.05 * [sta::time_ui_sta [get_property [get_clocks clk] period]] - 10e-12}]
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-
-proc port_clock_offset {pin means} {
-    sta::worst_slack_cmd max
-    set worst 0.0
-    dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-        set offset [expr {$time - [dict get $means $corner]}]
-        if {abs($offset) > abs($worst)} {
-            set worst $offset
-        }
-    }
-    return $worst
-}
-
+# Port registers
+# Their clocks come from the tree alone, which balances them to the mean at
+# SS and FF. A port register is never moved here, and useful skew below
+# passes it by. An earlier ECO moved 21 of them by its own measure, and
+# sign-off found 7 outside the window.
 set port_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {![string match ta_* [get_name $port]] && [get_name $port] ne "scan_en"} {
@@ -122,54 +106,6 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -flat -only_
         dict set port_registers [get_full_name $cell] $pin
     }
 }
-
-set port_moves 0
-dict for {name pin} $port_registers {
-    for {set step 0} {$step < 2} {incr step} {
-        set offset [port_clock_offset $pin $clock_means]
-        if {abs($offset) <= $window} {
-            break
-        }
-        set clock_iterm [sta::sta_to_db_pin $pin]
-        set leaf [$clock_iterm getNet]
-        if {$offset > 0} {
-            set driver [[$leaf getFirstOutput] getInst]
-            if {![string match BUF* [[$driver getMaster] getName]]} {
-                break
-            }
-            set upper [[$driver findITerm A] getNet]
-            $clock_iterm disconnect
-            $clock_iterm connect $upper
-            set changed [list $leaf $upper]
-        } else {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-            set suffix "${port_moves}_${step}"
-            insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name port_clk_$suffix -net_name port_clk_net_$suffix
-            set changed [list $leaf]
-        }
-        set after [port_clock_offset $pin $clock_means]
-        if {abs($after) >= abs($offset)} {
-            if {$offset > 0} {
-                $clock_iterm disconnect
-                $clock_iterm connect $leaf
-            } else {
-                set buffer [$block findInst port_clk_$suffix]
-                set output [[$buffer findITerm Y] getNet]
-                $clock_iterm disconnect
-                $clock_iterm connect $leaf
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $output
-            }
-            break
-        }
-        lappend moved_nets {*}$changed
-        incr port_moves
-        puts [format "eco: %s clock from %+.1f to %+.1f ps of the mean" $name [expr {$offset * 1e12}] [expr {$after * 1e12}]]
-    }
-}
-puts "eco: $port_moves port register clock moves"
 
 # Lane entry gate enable register
 # The builder balanced clk_en_q against the gated trees and left it later
@@ -248,8 +184,11 @@ read_spef -corner fast $parasitics/FF.spef
 # spine miss the slew limit, so the design rules are mended first.
 repair_design
 
-# Setup, then hold, without moves that rewire existing cells
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Setup by sizing and Vt swaps in place
+# Global routing meets timing with the calibrated estimate, so the ECO
+# mends what extraction moved without new cells. Any cell it adds makes the
+# router redo the whole top.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
 # Useful skew on the last setup misses
 # A register that still misses setup after repair gets its clock later
@@ -273,7 +212,7 @@ foreach end_name $skew_ends {
     }
     set name [get_full_name $register]
 
-    # Port registers stay within the port window of the mean.
+    # Port registers keep the clock the tree gives them.
     if {[dict exists $port_registers $name]} {
         continue
     }
@@ -315,7 +254,8 @@ foreach end_name $skew_ends {
 }
 puts "eco: $skew_buffers clock buffers for useful skew"
 
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Hold, with a handful of buffers at most
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 0.05
 
 # Only new and resized cells move in legalisation.
 set changed {}

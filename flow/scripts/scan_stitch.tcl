@@ -4,8 +4,9 @@
 # The flops are cut into 16 stripes of equal count from west to east, and
 # chain i takes stripe i. Inside a stripe the chain runs up the west half
 # and back down the east half, row by row, so that it starts and ends at
-# the south, where a lane has its pins. At the top, chain i then runs
-# through chain i of every lane.
+# the south, where a lane has its pins. At the top, chain i runs from its
+# port through chain i of every lane, and takes its stripe on the way where
+# it passes the stripe's x.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,6 +81,31 @@ proc scan_isolate {block master net driver x y limit} {
     return $output
 }
 
+# A port's hop at the top longer than span gets repeaters at equal steps,
+# the first at its start. Unbuffered, the 340-um hop from the west port
+# into chain 10 reached its flop with 570 ps of slew at SS.
+proc scan_repeat {block master net from to span} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    if {$length <= $span} {
+        return $net
+    }
+    set steps [expr {int(ceil(double($length) / $span))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        set name "scan_repeater_[incr ::scan_repeaters]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {round($from_x + ($to_x - $from_x) * $step / double($steps))}] \
+            [expr {round($from_y + ($to_y - $from_y) * $step / double($steps))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm Y] connect $net
+    }
+    return $net
+}
+set ::scan_repeaters 0
+
 proc scan_json {text} {
     return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
@@ -130,7 +156,9 @@ if {$lockup_master eq "NULL"} {
 }
 set row_levels [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set repeater_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set hop_limit [expr {10 * $dbu}]
+set repeat_span [expr {60 * $dbu}]
 
 # A chain must not end on the first stage of a synchroniser, whose
 # output would then reach a port or a lane outside the synchroniser.
@@ -164,43 +192,66 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [odb::dbNet_create $block "scan_in_net_$chain"]
         $scan_in connect $net
     }
+    # Route through the level
+    # At the top the stripe goes in among the north lanes by its x, so
+    # that no chain crosses the die from its port to reach its stripe.
+    set stops [lmap flop $order {list flop [lindex $flop 2]}]
+    set at 0
+    if {$level eq "pcu_top"} {
+        set stripe_x [expr {([lindex $stripe 0 0] + [lindex $stripe end 0]) / 2}]
+        set north_count [llength $north]
+        foreach lane [lrange $lanes 0 [expr {$north_count - 1}]] {
+            lassign [scan_centre [[lindex $lane 2] findITerm "scan_in\[$chain\]"]] pin_x
+            if {$pin_x < $stripe_x} {
+                incr at
+            }
+        }
+        set lane_stops [lmap lane $lanes {list lane [lindex $lane 2] [lindex $lane 1]}]
+        set stops [concat [lrange $lane_stops 0 [expr {$at - 1}]] $stops [lrange $lane_stops $at end]]
+    }
+
     set position [scan_centre $scan_in]
     set driver ""
     set wire 0
-    foreach flop $order {
-        lassign $flop x y inst
-        set si [$inst findITerm SI]
-        $si disconnect
-        $si connect [scan_isolate $block $buffer_master $net $driver $x $y $hop_limit]
+    set visited {}
+    foreach stop $stops {
+        lassign $stop kind inst index
+        if {$kind eq "flop"} {
+            set input [$inst findITerm SI]
+            $input disconnect
+            lassign [scan_centre $inst] x y
+        } else {
+            set input [$inst findITerm "scan_in\[$chain\]"]
+            set tied [$input getNet]
+            if {$tied ne "NULL"} {
+                scan_release_ties $tied
+                $input disconnect
+                if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+                    odb::dbNet_destroy $tied
+                }
+            }
+            lassign [scan_centre $input] x y
+        }
+        set hop [scan_isolate $block $buffer_master $net $driver $x $y $hop_limit]
+        if {$level eq "pcu_top" && $stop eq [lindex $stops 0]} {
+            set hop [scan_repeat $block $repeater_master $hop $position [list $x $y] $repeat_span]
+        }
+        $input connect $hop
         incr wire [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
-        set position [list $x $y]
-        set driver $inst
-        set net [scan_output_net $block [$inst findITerm QN]]
+        if {$kind eq "flop"} {
+            set position [list $x $y]
+            set driver $inst
+            set net [scan_output_net $block [$inst findITerm QN]]
+        } else {
+            set output [$inst findITerm "scan_out\[$chain\]"]
+            set position [scan_centre $output]
+            set driver ""
+            set net [scan_output_net $block $output]
+            lappend visited $index
+        }
     }
     set first [lindex $order 0 2]
     set last [lindex $order end 2]
-
-    set visited {}
-    foreach lane $lanes {
-        lassign $lane x index inst
-        set lane_in [$inst findITerm "scan_in\[$chain\]"]
-        set lane_out [$inst findITerm "scan_out\[$chain\]"]
-        set tied [$lane_in getNet]
-        if {$tied ne "NULL"} {
-            scan_release_ties $tied
-            $lane_in disconnect
-            if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-                odb::dbNet_destroy $tied
-            }
-        }
-        lassign [scan_centre $lane_in] x y
-        $lane_in connect [scan_isolate $block $buffer_master $net $driver $x $y $hop_limit]
-        set driver ""
-        incr wire [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
-        set position [scan_centre $lane_out]
-        set net [scan_output_net $block $lane_out]
-        lappend visited $index
-    }
 
     set out_net [$scan_out getNet]
     scan_release_ties $out_net
@@ -257,11 +308,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $dangling
         }
         $lane_out connect $out_net
+
+        # The hop to the port gets its repeaters too, the last of them
+        # driving the port's net.
+        set repeated [scan_repeat $block $repeater_master $out_net $position [scan_centre $scan_out] $repeat_span]
+        if {$repeated ne $out_net} {
+            set repeater [[lindex [$repeated getITerms] 0] getInst]
+            $lane_out disconnect
+            [$repeater findITerm Y] disconnect
+            odb::dbNet_destroy $repeated
+            set inner [odb::dbNet_create $block "scan_out_net_$chain"]
+            $lane_out connect $inner
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm isInputSignal] && [string match scan_repeater_* [[$iterm getInst] getName]]} {
+                    $iterm disconnect
+                    $iterm connect $inner
+                }
+            }
+            [$repeater findITerm Y] connect $out_net
+        }
     }
     lassign [scan_centre $scan_out] x y
     incr wire [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
 
-    lappend records [list $chain $length [$first getName] [$last getName] $lockup $visited [expr {double($wire) / $dbu}]]
+    lappend records [list $chain $length [$first getName] [$last getName] $lockup $visited [expr {double($wire) / $dbu}] $at]
 }
 
 global_connect
@@ -269,7 +339,7 @@ global_connect
 # Chain map
 set lines {}
 foreach record $records {
-    lassign $record chain length first last lockup visited wire
+    lassign $record chain length first last lockup visited wire at
     set fields [list "\"chain\": $chain" "\"scan_in\": [scan_json scan_in\[$chain\]]" \
                     "\"scan_out\": [scan_json scan_out\[$chain\]]" "\"flops\": $length" \
                     "\"first\": [scan_json $first]" "\"last\": [scan_json $last]" \
@@ -278,7 +348,7 @@ foreach record $records {
         lappend fields "\"lockup\": [scan_json $lockup]"
     }
     if {$level eq "pcu_top"} {
-        lappend fields "\"lanes\": \[[join $visited {, }]\]"
+        lappend fields "\"lanes\": \[[join $visited {, }]\]" "\"own_after\": $at"
     }
     lappend lines "    {[join $fields {, }]}"
 }

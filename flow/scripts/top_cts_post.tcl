@@ -35,8 +35,13 @@ proc arrivals {pins} {
     return [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
 
-# Wide leaves
+# Wide leaves, then the levels above them
 source [file join [file dirname [info script]] clock_leaf_split.tcl]
+source [file join [file dirname [info script]] clock_branch_tree.tcl]
+foreach head [lindex $::env(CTS_ARGS) [expr {[lsearch $::env(CTS_ARGS) -clk_nets] + 1}]] {
+    branch_rebuild $head
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Lane clock pins by column buffer
@@ -145,6 +150,9 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered -cel
     dict lappend groups $head $pin
 }
 
+set ports_group [dict get $groups clk_ports_tap]
+dict unset groups clk_ports_tap
+
 proc group_times {groups} {
     set times {}
     dict for {head pins} $groups {
@@ -190,6 +198,24 @@ for {set round 0} {$round < 16} {incr round} {
 if {abs($lanes - $top) > 20.0} {
     error "top_cts_post: top registers [format %.1f $top] ps against the lanes' [format %.1f $lanes] ps"
 }
+# Port registers
+# Their branch is set 10 ps before the other registers' mean at SS. Its
+# long wires up the centre channel and along the margin shrink less at FF
+# than the buffers of the other branches, so it lands 10 to 20 ps later
+# relative to them there, still inside the 46 ps window, and the hold
+# buffers at the sensor inputs stay few.
+for {set round 0} {$round < 16} {incr round} {
+    set target [expr {[mean [arrivals $register_pins]] - 10.0}]
+    set ports [mean [arrivals $ports_group]]
+    if {$ports >= $target - 10.0} {
+        break
+    }
+    delay_before [[$block findInst clk_ports_head] findITerm A] clk_ports_delay_$added
+    incr added
+}
+puts [format "top_cts_post: port registers at %.1f ps, the others' mean %.1f ps at SS" \
+    [mean [arrivals $ports_group]] [mean [arrivals $register_pins]]]
+
 set pin_arrivals [arrivals $lane_pins]
 puts [format "top_cts_post: %d delay buffers; lane clock pins %.1f to %.1f ps, lane insertion %.1f ps, top registers' mean %.1f ps at SS" \
     $added [tcl::mathfunc::min {*}$pin_arrivals] [tcl::mathfunc::max {*}$pin_arrivals] $lane_latency $top]

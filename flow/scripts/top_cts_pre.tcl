@@ -90,7 +90,9 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
 # lanes, 170 um from the spine. They get a branch of their own, a head in
 # the spine and a tap in the margin, so that the builder balances them
 # among themselves and the delay after the tree can set their mean on the
-# other registers'. Their inputs' hold is timed from that mean.
+# other registers'. Their inputs' hold is timed from that mean. The head
+# hangs on the root, ahead of the delay that matches the top to the lanes,
+# so that the branch can be set a little before the mean.
 set north_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [continue]}
 }]]
@@ -99,7 +101,7 @@ set north_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
 # at SS reached the port registers 63 ps late at FF.
 set ports_net [trunk_net $block clk_ports]
 set ports_head_net [trunk_net $block clk_ports_trunk]
-trunk_buffer $block $trunk_master clk_ports_head $centre_x [expr {$spine_y + 2.16 * $micron}] $top_net $ports_head_net
+trunk_buffer $block $trunk_master clk_ports_head $centre_x [expr {$spine_y + 2.16 * $micron}] $root_net $ports_head_net
 set ports_input $ports_head_net
 foreach step {1 2} {
     set repeated_net [trunk_net $block clk_ports_trunk_$step]
