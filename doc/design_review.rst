@@ -5,7 +5,9 @@ The plan was read against the requirements by reviewers who had no part in it,
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the plan and the test or run that covers it. Bench runs
 are the ``+test=`` runs of ``tb/pcu_tb.sv``; checks in quotes are those of the
-``signoff`` command.
+``signoff`` command. Rows C1 to C8 come from a later review of the top's clock
+tree, after the levels above the builder's leaves were rebuilt by our own
+script.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,62 @@ are the ``+test=`` runs of ``tb/pcu_tb.sv``; checks in quotes are those of the
      - serious
      - ``rec_dropped`` is a 3-bit count (0 to 4) that the top adds.
      - bench run ``backpressure``
+   * - C1
+     - Taps grouped leaves only by gaps in y, so the spine's leaves and a
+       channel's leaves starting at its mouth could form one group up to
+       327 um tall, and the run from the spine to a channel tap had no
+       repeater.
+     - serious
+     - A tap group is also cut at 50 um of height. The clock report holds
+       every tree input to 100 ps of slew at CTS and on the routed top.
+     - ``flow/scripts/clock_report.tcl`` in the CTS log and ``make
+       clock-report``; "clocks" slew on ``pcu_top``
+   * - C2
+     - The plan routed the port registers' branch up a centre channel that
+       does not exist: with three lanes a row the spine centre lies over
+       lane 1.
+     - moderate
+     - The plan names the 160 um M7 run over lane 1, with its repeaters at
+       the spine's and the margin's edges, and gives the branch an FF target.
+     - clock report at CTS and routed; "clocks" port window on ``pcu_top``
+   * - C3
+     - A 60 ps branch span with the port branch set 20 ps early allowed a
+       port register 50 ps off the mean, outside the 46 ps window.
+     - moderate
+     - Every port register has its own target, within 36 ps of the mean at SS
+       and FF, and the port branch has a 30 ps span target.
+     - "clocks" port window on ``pcu_top``
+   * - C4
+     - The plan said the lane's longer insertion cost no budget, but 5% OCV
+       on some 500 ps of clock path that the levels do not share takes about
+       25 ps of setup at SS and 14 ps of hold at FF at the lane boundary.
+     - moderate
+     - The plan states the OCV cost, and flat timing checks the paths across
+       the boundary.
+     - ``make flat-timing`` in every mode
+   * - C5
+     - Branch means were balanced at SS only, while hold binds at FF.
+     - moderate
+     - Targets at FF are added (branch means within 20 ps) and the clock
+       report gives both corners.
+     - clock report at CTS and routed
+   * - C6
+     - The plan did not state the sensor inputs' minimum input delay, so the
+       gain of setting the port branch early could not be judged.
+     - minor
+     - The plan states the minimum input delay of 0 from the mean and the
+       measured effect at global route.
+     - "slack" on ``pcu_top``
+   * - C7
+     - The entry gate's enable margin in the lane was given as about 400 ps
+       where uncertainty, OCV and clock to output leave about 280 ps.
+     - minor
+     - Figure corrected in the plan.
+     - "slack" on ``pcu_lane``
+   * - C8
+     - Scan hold repair adds about four points to the lane's 50.9%, and the
+       plan did not say at which stage the 52% is judged.
+     - moderate
+     - The plan states that 52% is judged on the placed lane. Chains are not
+       reordered by clock leaf, because the lane is signed off as it stands.
+     - floorplan check on the placed lane

@@ -172,6 +172,14 @@ check-floorplan:
 	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_top \
 	  --odb $(TOP_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_top/config.mk
 
+# Clock tree of the routed top by branch and level, on sign-off's own
+# extraction of it
+.PHONY: clock-report
+clock-report:
+	$(TOP_ORFS) SIGNOFF_MODE=func CLOCK_REPORT_ODB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc \
+	  CLOCK_REPORT_SPEF=$(PCU_ROOT)/build/signoff/pcu_top/parasitics run \
+	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
 # Placement pictures for the documents
 IMAGE = timeout 600 xvfb-run -a openroad -no_init -exit $(PCU_ROOT)/flow/scripts/layout_image.tcl
 

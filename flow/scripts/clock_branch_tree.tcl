@@ -101,7 +101,8 @@ proc branch_median {values} {
 # between spine and channel.
 # Last level
 # Every region ends in taps, one for each group of leaves lying together
-# in y, and a group of more than branch_tap_fanout leaves is cut in x.
+# in y and at most branch_leaf_span tall, and a group of more than
+# branch_tap_fanout leaves is cut in x.
 # Leaves in a channel or in the north margin, 40 to 80 um off the spine,
 # then hang on a tap of their own and no longer slow the spine's leaves.
 proc branch_taps {name net leaves} {
@@ -111,9 +112,13 @@ proc branch_taps {name net leaves} {
     set last ""
     foreach leaf [lsort -real -index 2 $leaves] {
         set y [lindex $leaf 2]
-        if {$last ne "" && ($y - $last) / double($micron) > $::branch_tap_gap} {
+        if {$last ne "" && (($y - $last) / double($micron) > $::branch_tap_gap
+                            || ($y - $start) / double($micron) > $::branch_leaf_span)} {
             lappend groups $group
             set group {}
+        }
+        if {![llength $group]} {
+            set start $y
         }
         lappend group $leaf
         set last $y

@@ -233,3 +233,5 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 report_clock_skew
+source [file join [file dirname [info script]] clock_report.tcl]
+clock_report

@@ -58,11 +58,19 @@ set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
+# Port buffer
+# The clk pin is on the north edge, 170 um from the spine centre over
+# lane 1, and the pin's own driver gave 140 ps of slew at the root. A
+# buffer in the margin under the pin drives that run.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_net [trunk_net $block clk_port]
+trunk_buffer $block $root_master clk_port_buffer [$pin_box xCenter] [expr {[$pin_box yMin] - 2.0 * $micron}] $clk_net $port_net
+
 # Root and heads
 set root_net [trunk_net $block clk_root]
 set lanes_net [trunk_net $block clk_lanes]
 set top_net [trunk_net $block clk_top]
-trunk_buffer $block $root_master clk_root_buffer $centre_x $spine_y $clk_net $root_net
+trunk_buffer $block $root_master clk_root_buffer $centre_x $spine_y $port_net $root_net
 trunk_buffer $block $trunk_master clk_lanes_head $centre_x [expr {$spine_y + 1.08 * $micron}] $root_net $lanes_net
 trunk_buffer $block $trunk_master clk_top_head $centre_x [expr {$spine_y - 1.08 * $micron}] $root_net $top_net
 
@@ -96,9 +104,11 @@ foreach pin_x [lsort -integer [dict keys $columns]] {
 set north_top [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [$inst getOrient] eq "R0" ? [[$inst getBBox] yMax] : [continue]}
 }]]
-# The wire up the centre channel gets two repeaters. Unrepeated, its delay
-# was mostly wire delay, which hardly shrinks at FF, so a branch balanced
-# at SS reached the port registers 63 ps late at FF.
+# The spine centre lies over lane 1, so the two repeaters land at the
+# spine's and the margin's edges, with 160 um of M7 over the lane between
+# them. Unrepeated, its delay was mostly wire delay, which hardly shrinks
+# at FF, so a branch balanced at SS reached the port registers 63 ps late
+# at FF.
 set ports_net [trunk_net $block clk_ports]
 set ports_head_net [trunk_net $block clk_ports_trunk]
 trunk_buffer $block $trunk_master clk_ports_head $centre_x [expr {$spine_y + 2.16 * $micron}] $root_net $ports_head_net
@@ -119,7 +129,7 @@ set gates 0
 set ports 0
 foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getName] eq "clk_root_buffer"} {
+    if {[$inst getName] eq "clk_port_buffer"} {
         continue
     }
     set master [[$inst getMaster] getName]
