@@ -41,6 +41,12 @@ export HOLD_SLACK_MARGIN = 10
 # Wire estimates, M7 for vertical wires (top_rc.tcl)
 export LAYER_PARASITICS_FILE = $(PCU_ROOT)/flow/scripts/top_rc.tcl
 
+# On long and wide nets sign-off's extraction gives up to twice the
+# estimate's wire delay, and the 144 pins of the f179e8d top that it put over
+# the 320 ps slew limit all read 186 ps or more in the calibrated estimate.
+# The resizer therefore works to 55% of the limit.
+export SLEW_MARGIN = 45
+
 # Floorplan
 # top_floorplan.py derives the die from the lane's size and writes the lane
 # and pin placement that FOOTPRINT_TCL sources.
