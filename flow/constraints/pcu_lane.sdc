@@ -71,11 +71,11 @@ if {$mode in {func mbist}} {
 }
 
 # Drivers and loads
-# Timing views are written without a driver on clk, because
-# write_timing_model would add its delay to every arc of the view.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc of the view. lane_abstract.tcl
+# gives the pins transitions instead.
 if {![info exists ::env(PCU_TIMING_VIEW)]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

@@ -126,6 +126,11 @@ set_input_delay {*}$main -max $other [get_ports rst_n]
 set_input_delay {*}$main -min 0 [get_ports rst_n]
 
 # scan
+# Each scan_in port is timed into its chain's first SI as an ordinary input
+# with the 40% budget, in func and mbist too, where scan_en holds the flops
+# on D. Rather than an exception there, no chain crosses the die from its
+# port to its stripe, and a port's hop gets repeaters every 60 um
+# (scan_stitch.tcl), so that the path meets 919 ps.
 set_input_delay {*}$main -max $other [get_ports {scan_en scan_in*}]
 set_input_delay {*}$main -min 0 [get_ports {scan_en scan_in*}]
 

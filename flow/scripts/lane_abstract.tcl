@@ -41,7 +41,98 @@ switch $stage {
     }
 }
 
-write_timing_model -library_name pcu_lane_$corner $out/pcu_lane_$corner.lib
+# Pin transitions
+# The SDC sets no drivers for a view, since write_timing_model would count a
+# driver's delay into every arc. The pins get the transitions that the
+# routed top delivers to the lanes instead (ps): the clock's, and the
+# fastest and the median data transition, for hold and setup.
+set transitions {slow {32 13 29} typical {23 8 19} fast {19 6 14}}
+lassign [dict get $transitions $corner] clock_transition fastest median
+set_input_transition $clock_transition [get_ports clk]
+set_input_transition -min $fastest [all_inputs -no_clocks]
+set_input_transition -max $median [all_inputs -no_clocks]
+
+set lib $out/pcu_lane_$corner.lib
+write_timing_model -library_name pcu_lane_$corner $lib
+
+# Setup and hold arcs
+# write_timing_model leaves set_timing_derate out, and the top derates only
+# the view's delay arcs, so these arcs lost the lane's own 5% (17 ps of hold
+# at scan_in[1] at FF, against flat timing). Each is measured again here,
+# derated and from the pin on, and replaces the view's. The top adds its own
+# uncertainty. Pin properties keep stale arrivals until a slack is asked for.
+set_clock_uncertainty 0 [get_clocks clk]
+sta::worst_slack_cmd max
+set period [get_property [get_clocks clk] period]
+set arcs {}
+foreach port [all_inputs -no_clocks] {
+    set pin [sta::get_port_pin_error port $port]
+    foreach edge {rise fall} {
+        set hold [expr {[get_property $pin arrival_min_$edge] - [get_property $pin slack_min_$edge]}]
+        set setup [expr {$period - [get_property $pin arrival_max_$edge] - [get_property $pin slack_max_$edge]}]
+        dict set arcs [get_full_name $port] hold_rising $edge $hold
+        dict set arcs [get_full_name $port] setup_rising $edge $setup
+    }
+}
+
+# Early clock to output at FF
+# A view has one delay for each output arc, and write_timing_model takes the
+# late path. With the pins' capacitance ranges that is 11 to 16 ps longer at
+# FF than the early path, which hid hold misses at the top's capture
+# registers. The fast view serves hold, so its outputs get the early path.
+# The difference is taken without derates, which the top applies itself.
+if {$corner eq "fast"} {
+    unset_timing_derate
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+        set pin [sta::get_port_pin_error port $port]
+        foreach edge {rise fall} {
+            set early [expr {[get_property $pin arrival_min_$edge] - [get_property $pin arrival_max_$edge]}]
+            dict set arcs [get_full_name $port] rising_edge $edge $early
+            dict set arcs [get_full_name $port] falling_edge $edge $early
+        }
+    }
+}
+
+# Measured arcs into the view
+set file [open $lib]
+set lines [split [read $file] "\n"]
+close $file
+set pin ""
+set type ""
+set edge ""
+set replaced 0
+set text {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(?:cell_)?(rise|fall)(?:_constraint)?\(} $line -> edge]} {
+    } elseif {[regexp {^\s*(?:rise|fall)_transition\(} $line]} {
+        set edge ""
+    } elseif {$edge ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+        if {$type in {hold_rising setup_rising}} {
+            if {![dict exists $arcs $pin $type $edge] || abs([dict get $arcs $pin $type $edge]) > 1e6} {
+                error "lane_abstract: no measured $type $edge arc for $pin"
+            }
+            set line "$head[format %.5f [dict get $arcs $pin $type $edge]]$tail"
+            incr replaced
+        } elseif {[dict exists $arcs $pin $type $edge]} {
+            set early [dict get $arcs $pin $type $edge]
+            set line "$head[join [lmap delay [split $values ,] {format %.5f [expr {$delay + $early}]}] ,]$tail"
+            incr replaced
+        }
+    }
+    lappend text $line
+}
+if {!$replaced} {
+    error "lane_abstract: no setup or hold arc found in $lib"
+}
+set file [open $lib w]
+puts -nonewline $file [join $text "\n"]
+close $file
+puts "lane_abstract: $replaced arc values measured again in $lib"
+
 if {$corner eq "slow"} {
     # Obstructions
     # M1 to M5 are covered whole. M6 is left out of the LEF: the global
