@@ -82,7 +82,8 @@
       "+test=mbist_faults +state_coupling=1 +param_coupling=2",
       "+test=resets",
       "+test=reset_crossings",
-      "+test=long_pulses"
+      "+test=long_pulses",
+      "+test=snapshot_hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1479,6 +1479,113 @@ module pcu_tb;
     check_no_drops("all");
   endtask
 
+  // Status snapshot between loads
+
+  function automatic logic [99:0] pack_status(status_t status);
+    return {status.idle[0], status.dropped_writes[15:0], status.op_errors[15:0], status.crc_errors[15:0],
+            status.frame_errors[15:0], status.wells_last_frame[10:0], status.frames[23:0]};
+  endfunction
+
+  function automatic string status_text(logic [99:0] data);
+    return $sformatf("frames %0d, wells_last_frame %0d, frame_errors %0d, crc_errors %0d, op_errors %0d, dropped_writes %0d, idle %0d",
+                     data[23:0], data[34:24], data[50:35], data[66:51], data[82:67], data[98:83], data[99]);
+  endfunction
+
+  function automatic string drops_text(logic [127:0] data);
+    string text;
+
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) text = {text, $sformatf(" %0d", data[16*lane +: 16])};
+    return text;
+  endfunction
+
+  // A data scan with no instruction load in front must read the snapshot of the last load.
+  task automatic check_held(string context_name, input logic [3:0] code, input logic [127:0] held);
+    logic [127:0] data;
+
+    tap_scan(1'b0, code == IR_STATUS ? 100 : 128, '0, data);
+    if (code == IR_STATUS && data[99:0] !== held[99:0])
+      error($sformatf("%s: STATUS scanned again reads %s; its load gave %s", context_name, status_text(data[99:0]),
+                      status_text(held[99:0])));
+    if (code == IR_DROPS && data !== held)
+      error($sformatf("%s: DROPS scanned again reads%s; its load gave%s", context_name, drops_text(data),
+                      drops_text(held)));
+  endtask
+
+  // Records received and dropped since power-on must add up to those the model built.
+  int built [LANES];
+  int taken [LANES];
+
+  task automatic tally_records(string key);
+    int got [LANES];
+
+    check_records(key, SUBSEQUENCE, got);
+    for (int lane = 0; lane < LANES; lane++) begin
+      built[lane] += int'(value($sformatf("records.%s.%0d.count", key, lane)));
+      taken[lane] += got[lane];
+    end
+  endtask
+
+  task automatic check_drops(string key, output logic [127:0] data);
+    tally_records(key);
+    tap_read(IR_DROPS, 128, data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (taken[lane] + int'(data[16*lane +: 16]) != built[lane])
+        error($sformatf("%s: lane %0d received %0d records and DROPS shows %0d dropped, the model built %0d", key,
+                        lane, taken[lane], data[16*lane +: 16], built[lane]));
+    end
+  endtask
+
+  // Plays a segment with rec_ready low; a data scan with no load starts after the given number of
+  // cycles, so that it captures while the counters move.
+  task automatic squeeze(string key, input longint scan_after, input logic [3:0] code, input logic [127:0] held);
+    @(negedge clk);
+    rec_ready = 1'b0;
+    fork
+      begin
+        play(key);
+        stop_stream();
+      end
+      if (scan_after > 0) begin
+        wait_segment(key);
+        wait_cycle(segment_first_cycle[key] + scan_after);
+        check_held({key, ", mid-traffic"}, code, held);
+        if (capture_dr_cycle >= segment_first_cycle[key] + value({"stream.", key, ".count"}))
+          fatal($sformatf("%s: the mid-traffic scan captured after the segment ended", key));
+      end
+    join
+    @(negedge clk);
+    rec_ready = 1'b1;
+    idle_cycles(value({"gap.", key, "_drain"}));
+    wait_drain();
+  endtask
+
+  task automatic run_snapshot_hold();
+    status_t      status;
+    logic [127:0] held;
+    logic [127:0] drops;
+
+    power_on();
+    squeeze("first", 0, IR_STATUS, '0);
+    tally_records("first");
+    check_status("first", status);
+    held = 128'(pack_status(status));
+
+    // STATUS held while every counter moves
+    squeeze("second", FRAME_SLOTS + 100, IR_STATUS, held);
+    check_held("second, drained", IR_STATUS, held);
+    check_status("second", status);
+    check_drops("second", drops);
+    held = drops;
+
+    // DROPS held while the lanes drop more records
+    squeeze("third", FRAME_SLOTS, IR_DROPS, held);
+    check_held("third, drained", IR_DROPS, held);
+    check_drops("third", drops);
+    if (drops == held) fatal("no record was dropped in the third segment, so the DROPS hold shows nothing");
+    check_status("third", status);
+  endtask
+
   // Run selection and watchdog
 
   task automatic run();
@@ -1507,6 +1614,7 @@ module pcu_tb;
       "resets":          limit_us = 120.0;
       "reset_crossings": limit_us = 1000.0;
       "long_pulses":     limit_us = 600.0;
+      "snapshot_hold":   limit_us = 120.0;
       default: begin
         fatal($sformatf("unknown test %s", test_name));
         return;
@@ -1534,6 +1642,7 @@ module pcu_tb;
       "resets":          run_resets();
       "reset_crossings": run_reset_crossings();
       "long_pulses":     run_long_pulses();
+      "snapshot_hold":   run_snapshot_hold();
       default:           ;
     endcase
     finish_run();

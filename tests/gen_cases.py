@@ -907,7 +907,7 @@ def resets_run(quiet):
     # Test reset alone in mid-traffic
     case.replay("second", "first")
     case.value("reset.second.cycle", 3 * SLOTS + rng.randrange(100, 900))
-    case.gap("second_drain", 1200)
+    case.gap("second_drain", 400)
     case.take_records("second")
     case.take_status("second")
 
@@ -1056,6 +1056,44 @@ def long_pulses_run(quiet):
     return case
 
 
+def snapshot_hold_run(quiet):
+    """Three segments played with rec_ready low, so that the lanes drop records. STATUS is loaded
+    after the first and DROPS after the second, and each snapshot must hold through the next segment
+    while the counters move under it."""
+    case = Case("snapshot_hold", 12, quiet)
+    rng = case.rng
+    sensor = Sensor(case, p_on=0.05, p_off=0.35)
+
+    case.play("first", default_setup(case, sensor) + load_frames(case, sensor, 1))
+    case.gap("first_drain", 400)
+    case.take_records("first", lossless=False)
+    case.take_status("first")
+
+    # Every counter moves here. A whole frame carries two bad CRCs, three unknown operations and four
+    # late writes, and the next is cut at slot 700 by an early start before the stream stops.
+    faults = {FIRST_SPARE + 3 + i: packet(OP_REG, 0xFF, REG_ADAPT, rng.getrandbits(64), bad_crc=True)
+              for i in range(2)}
+    faults.update({FIRST_SPARE + 9 + i: packet(10 + i, 0xFF, 0, 0) for i in range(3)})
+    faults.update({1076 + 3 * i: packet(OP_PARAM, 1 << i, rng.randrange(WELLS), param_word([0] * 4, 0, occ=0))
+                   for i in range(4)})
+    cut = case.frame(sensor.frame())
+    cut[700] = (True, cut[700][1])
+    case.play("second", case.frame(sensor.frame(), faults) + cut[:900])
+    case.gap("second_drain", 400)
+    case.take_records("second", lossless=False)
+    case.take_status("second")
+    before, after = case.values, case.model.status
+    for name in after:
+        if after[name] == before[f"status.first.{name}"]:
+            raise ValueError(f"snapshot_hold: {name} does not move in the second segment")
+
+    case.play("third", load_frames(case, sensor, 2))
+    case.gap("third_drain", 400)
+    case.take_records("third", lossless=False)
+    case.take_status("third")
+    return case
+
+
 RUNS = {
     "workload": lambda quiet: workload(quiet, "workload", 1, 10, registers(), {}),
     "workload_bright": lambda quiet: workload(
@@ -1074,6 +1112,7 @@ RUNS = {
     "resets": resets_run,
     "reset_crossings": reset_crossings_run,
     "long_pulses": long_pulses_run,
+    "snapshot_hold": snapshot_hold_run,
 }
 
 

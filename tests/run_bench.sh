@@ -20,6 +20,7 @@ runs=(
   "+test=reset_crossings"
   "+test=resets +verilator+rand+reset+2 +verilator+seed+11"
   "+test=long_pulses"
+  "+test=snapshot_hold"
 )
 
 for run in "${runs[@]}"; do

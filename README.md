@@ -70,7 +70,7 @@ Closed:
 * The full RTL of both levels, at full size from the first synthesis, frozen
   at 8b05452. The lane count was set to six by the first synthesis
   (`runs/2026-12-22-first-synthesis.rst`), so the design holds 48 macros.
-* The top-level testbench with twelve runs, passing on RTL at both levels,
+* The top-level testbench with thirteen runs, passing on RTL at both levels,
   with coverage above 99% of lines and branches in CI.
 * Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
   both levels, scan stitched by our own script with buffered `scan_out` ports
@@ -115,12 +115,33 @@ Open (each stands in `signoff/pending`):
 * Flat timing: the ECO's under-sized buffers above, and hold -14.0 ps at FF
   from a skid register into lane 0's scan input and into lane 3's reset
   register.
-* Two control mutants survive the top's bench (the same two in the
-  make signoff run and the rerun): 91, `rtl/pcu_tap.sv:204`,
-  `instruction_next == STATUS` stuck at 1 in `u_tap.snapshot_request`, and
-  97, `rtl/pcu_mbist.sv:153`, `!rst_n` stuck at 0 in a lane's
-  `u_mbist.compare_access`. The check passes, but each needs a test that
-  kills it, which has not been written yet.
+* Two control mutants survive the top's bench, and the mutants check passes
+  its bar with them (18 of 20 control mutants caught, where 14 are needed). Neither
+  shows at any port under the stimulus that the interface specification
+  allows, so no test can kill them. A differential run of each against the
+  RTL, with random legal stimulus over seven seeds, found no difference at
+  the ports either.
+
+  Mutant 91 (`rtl/pcu_tap.sv:204`, `instruction_next == STATUS` stuck at 1
+  in `u_tap.snapshot_request`) raises the snapshot request under every
+  instruction. The extra copies are made only while neither snapshot can be
+  captured, because the instruction changes only at Update-IR or in
+  Test-Logic-Reset. Loading STATUS or DROPS holds the request low in both
+  versions for at least four `ta_tck` edges, which clears the `clk` side's
+  synchroniser and edge detector, and both then copy on the same `clk` edge,
+  long before Capture-DR. It could show only with `clk` stopped or slower
+  than about 26 ns. The design itself breaks the snapshot rule there, and the
+  interface specification runs `clk` at 919 ps only. The tool's proof takes
+  both clocks as one, so it cannot show the two equivalent.
+
+  Mutant 97 (`rtl/pcu_mbist.sv:153`, `!rst_n` stuck at 0 in lane 1's
+  `u_mbist.compare_access`) leaves the compare pipeline out of the main
+  reset. The pipeline differs only in the first three lane edges of a main
+  reset that hits a March C- run, where it can set that lane's fail bits. The top reads
+  lane fail bits only in the scheduler's run phase, which always follows a
+  start that clears them, and a main reset returns the scheduler to idle, so
+  an aborted run is never copied. The lane's own `mbist_fail` port would show
+  the extra bits, but the lane's mutant draw does not hold this mutant.
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
