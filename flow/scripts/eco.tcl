@@ -255,7 +255,15 @@ foreach end_name $skew_ends {
 puts "eco: $skew_buffers clock buffers for useful skew"
 
 # Hold, with a handful of buffers at most
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 0.05
+# repair_timing stops with RSZ-0060 when it reaches the cap, and the misses
+# it leaves are sign-off's to report.
+if {[catch {repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+                -max_buffer_percent 0.05} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "eco: hold repair stopped at its buffer cap"
+}
 
 # Only new and resized cells move in legalisation.
 set changed {}

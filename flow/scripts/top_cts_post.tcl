@@ -199,13 +199,16 @@ if {abs($lanes - $top) > 20.0} {
     error "top_cts_post: top registers [format %.1f $top] ps against the lanes' [format %.1f $lanes] ps"
 }
 # Port registers
-# Their branch is set 10 ps before the other registers' mean at SS. Its
-# long wires up the centre channel and along the margin shrink less at FF
-# than the buffers of the other branches, so it lands 10 to 20 ps later
-# relative to them there, still inside the 46 ps window, and the hold
-# buffers at the sensor inputs stay few.
+# The placement estimate reads this branch later against the spine's
+# branches than extraction does: on the routed top of the first run with
+# this tree, by 34 ps at SS and 22 ps at FF, since the spine's clock wires
+# detour in its congestion and the branch's M7 run and margin arms do not.
+# The branch is therefore set 25 ps after the others' mean here, which
+# lands it some 10 ps early at SS and on the mean at FF after routing, inside
+# the 46 ps window, with few hold buffers at the sensor inputs.
+set ports_offset 25.0
 for {set round 0} {$round < 16} {incr round} {
-    set target [expr {[mean [arrivals $register_pins]] - 10.0}]
+    set target [expr {[mean [arrivals $register_pins]] + $ports_offset}]
     set ports [mean [arrivals $ports_group]]
     if {$ports >= $target - 10.0} {
         break
