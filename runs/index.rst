@@ -40,6 +40,11 @@ make signoff, top           f179e8d   pcu_top    GDS, ECO      -222.6    -368.4 
 finished-view top, no ECO   45ade68   pcu_top    GDS           -41.8     -402.3    -29.0     0         0      --
 hold margin trial           f179e8d   pcu_top    global route  -19.3     -19.3     repaired  0         --     --
 ECO with wire estimate      5fd6e9a   pcu_top    GDS, ECO      -83.8     -455.6    -9.6      0         0      --
+top rebuild full1           bdd12c6   pcu_top    global route  +2.4      0         +9.6      0         --     --
+top rebuild full1, routed   bdd12c6   pcu_top    GDS           -21.4     --        -31.9     0         0      --
+top rebuild full2           e1dfce0   pcu_top    global route  +2.4      0         +10.0     0         --     --
+top rebuild full2, routed   e1dfce0   pcu_top    GDS           -31.7     -132.8    -8.8      0         0      --
+top rebuild full2, ECO      e1dfce0   pcu_top    GDS, ECO      met       0         met       0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -59,6 +64,7 @@ Records:
 * ``2026-12-24-clean-signoff.rst``: the first ``make signoff`` from a clean checkout, the top's cut clock leaves and the lane trial with them.
 * ``2026-12-24-second-clean-signoff.rst``: the second ``make signoff``, stopped by clashing net and cell names from the leaf cutting, and the top ECO without neighbour rip-up, which did not finish routing.
 * ``2026-12-24-third-clean-signoff.rst``: the third ``make signoff``, the lane's first SIGNOFF PASS, the top's ECO that finished, its under-sized slew buffers, and the estimate against extraction at the top.
+* ``2026-12-25-top-tree-and-grid.rst``: the top's own clock tree above the leaves, scan hops, the estimate calibrated per layer, the lane views with their OCV, the top grid and bumps, and two rebuilds of the top, the second with a whole sign-off after its ECO.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

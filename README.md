@@ -13,53 +13,49 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top from the clean `make signoff` run of 4c97e23, before its ECO
-(`runs/2026-12-24-clean-signoff.rst`): six lanes in two rows on either side of
-the spine, the sensor stream entering on the north edge and the records
-leaving on the south edge, on M7 over the lanes.*
+*The routed top of the second rebuild after its ECO (experiment full2 at
+e1dfce0, `runs/2026-12-25-top-tree-and-grid.rst`): six lanes, drawn as their
+abstracts, in two rows on either side of the spine, the sensor stream entering
+on the north edge and the records leaving on the south edge, on M7 over the
+lanes.*
 
 **Status: the lane is signed off, the top is not.** The RTL is frozen at
 8b05452. The last `make signoff` ran from a clean clone of f179e8d
-(`runs/2026-12-24-third-clean-signoff.rst`) and built both levels to GDS
-with their ECOs in 5 h 7 min. The lane passed every check but `clocks`, which
-failed only because its pending row had nothing left to cover. With the row
-removed (2cb045d), the whole sign-off of that lane database gives
-`SIGNOFF PASS pcu_lane: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, goals` (`lock` has nothing to compare in a fresh clone).
+(`runs/2026-12-24-third-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
+pcu_lane: 28 passed` (run again at 2cb045d with a stale row removed). Its top
+was open on slack, clocks, electrical and IR, and those causes were worked on
+since (`runs/2026-12-25-top-tree-and-grid.rst`): the top's clock tree above
+the builder's leaves is now our own, the scan chains take their top flops
+near their ports, the global-route estimate is fitted per layer to sign-off's
+extraction, the lane's timing views carry its own OCV, and the top's power
+grid is built around each lane's centre line.
 
-The top's run gave `SIGNOFF FAIL pcu_top: 23 passed; failed: macros, ir,
-levels, record; open: slack, clocks, electrical`. `macros` and `levels`
-failed for the same kind of reason (a stale row, and the lane's report
-that said FAIL). `record` failed because the figures moved, and
-`runs/signoff.csv` has been renewed from that database. The top's whole
-sign-off of the same database, run again from a clone of 2253246 with the
-lane's passing report, gives `SIGNOFF OPEN pcu_top: 26 passed; open: ir,
-slack, clocks, electrical`, so every miss stands in `signoff/pending`. `ir` is a real miss
-(3.60% on VDD and 3.88% on VSS against 2.0%), which the previous run had
-hidden by counting the lanes without their power. The top's setup miss
-(-222.6 ps on 5 endpoints) comes from the top ECO itself, whose slew buffers
-were sized with no wire on the nets they made. The ECO now estimates those
-wires (5fd6e9a). Tried on the same routed top, that takes setup to -83.8 ps
-on 24 endpoints and the worst slew from 745 to 573 ps, which is not yet
-enough. The table gives each target against the latest
-measured figure.
+The top was rebuilt with all of this from the f179e8d floorplan on the
+signed-off lane (experiment full2, scripts of e1dfce0), routed to 0
+violations, and mended by the ECO with 15 resizes and 3 hold buffers. Its
+whole sign-off from a clone of e1dfce0 had passed every check it had finished (19, among them `slack`, `clocks`, `electrical`, `routing`, `lvs` and `sdc`) when this was written, with `ir`, `drc`, `gatesim`, `mutants`, `faults`, `levels`, `goals`, `record`, `power`, `coverage` and `rtl` still running. This is not a
+`make signoff` from a clean checkout, which is the next run. Flat timing on
+the same databases holds in every mode and corner but misses setup by
+69.2 ps at SS on the sensor inputs in `func` and `mbist`, where the flat
+run takes its port reference from the mean of the whole design's
+registers. The table gives each target against the latest measured figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps at SS, hold +2.7 ps at FF; top after its ECO: setup -222.6 ps at SS (5 endpoints, ECO slew buffers sized without wire), hold -9.7 ps at FF (6 endpoints, sensor inputs) | `make signoff` of f179e8d |
-| flat timing | every mode, extracted parasitics | func and mbist: setup -303.6 ps at SS (the same ECO buffers), hold -14.0 ps at FF (a skid register into lane 0's scan input); shift: hold -14.0 ps at FF | `make flat-timing` in the `make signoff` of f179e8d |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps at SS, hold +2.7 ps at FF; top: every setup and hold item of sign-off passes after the ECO (before it: setup -31.7 ps at SS on 10 endpoints, hold -8.8 ps at FF on 26) | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
+| flat timing | every mode, extracted parasitics | hold met in every mode (+2.9 ps at SS, +3.5 ps at FF, +5.4 ps across the lane boundary); setup -69.2 ps at SS in `func` and `mbist` on the sensor inputs, met in `shift` | `scripts/flat_timing.py` on full2 after its ECO |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
 | utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` and the lane sign-off in the `make signoff` of f179e8d |
-| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` in the `make signoff` of f179e8d |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` in the `make signoff` of f179e8d |
+| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` on full2 |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on full2 |
 | SLVT share | at most 25% of cells | lane 18.6%, top 15.5%, whole design 18.4% | `make slvt-share` in the `make signoff` of f179e8d |
 | MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` in the `make signoff` of f179e8d |
 | scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` in the `make signoff` of f179e8d |
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` in the `make signoff` of f179e8d |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 3.60% on VDD and 3.88% on VSS | whole sign-off of each level in the `make signoff` of f179e8d |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top passes before the ECO (the ECO changed 18 cells); on the f179e8d routed top with the new grid in place, 0.794% on VDD and 1.284% on VSS | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
 | idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: SIGNOFF OPEN, 26 checks passed, `ir`, `slack`, `clocks` and `electrical` open | `make signoff` of f179e8d; lane again at 2cb045d, top again at 2253246 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d; top bench and mutants again at 32577d3 |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: 19 checks passed and none failed when this was written, 11 still running | lane: `make signoff` of f179e8d, again at 2cb045d; top: full2 at e1dfce0 |
 
 ## What is closed and what is open
 
@@ -85,36 +81,34 @@ Closed:
   ECOs and runs every check (5 h 7 min for f179e8d). The top builds its
   tree and routing on the finished lane's views, and its ECO routes to 0
   violations.
+* The top's clock tree above the builder's leaves (`flow/scripts/clock_branch_tree.tcl`,
+  skew at CTS 47 ps at most in a branch at SS, every tree input under
+  100 ps), scan hops with repeaters from the ports, the global-route estimate
+  fitted per layer to sign-off's extraction (`scripts/rc_calibrate.py`), lane
+  views with the lane's own OCV, and the top's power grid and bumps
+  (`flow/scripts/top_pdn.tcl`, `flow/scripts/top_bumps.py`), all in
+  `runs/2026-12-25-top-tree-and-grid.rst`.
 * MBIST on every macro of the assembled final netlists, the four-state reset
   simulation, the SLVT share, idle power (4.9%), and the scan shift through
   every chain of both levels.
 
-Open (each stands in `signoff/pending`):
+Open (each miss of a check stands in `signoff/pending`):
 
-* Top slack and slew: the top ECO's slew buffers and port clock moves were
-  sized with no wire on the nets they made (the resizer had no estimate
-  source), so BUFx2 drove up to 49 fF. That gives setup -222.6 ps at SS
-  from `scan_in[10]`, 22 pins over the 320 ps slew limit, and the flat
-  timing's -303.6 ps. With the wire estimate (5fd6e9a) the same net gets
-  BUFx16f repeaters, but its last 48 fF of wire still gives 573 ps at the
-  scan input, and the inputs of 13 `clk_registers` and 6 `clk_decoder` leaf
-  buffers sit at 326 to 450 ps in both versions, which is a fault of the
-  tree, not of the ECO.
-  Hold at FF is -9.7 ps on 6 sensor inputs, against -32.8 ps before the top
-  read the finished lane's views.
-* Top hold correlation: before any ECO, the flow's wire estimate reads hold
-  at FF up to 34 ps better than extraction on the lane input pins, the
-  stream registers and the TAP reset synchroniser, while the median endpoint
-  agrees within 1 ps. The ECO then has to add some 350 hold buffers.
-* Top clocks: port register skew 51.5 ps against 45.95 ps on 7 of 273 port
-  registers after the ECO's clock moves.
-* Top IR drop: 3.60% on VDD and 3.88% on VSS against the top's 2.0%. The
-  grid has not changed since the second rebuild (3.59% and 3.87%). The
-  first clean run's 1.09% had counted the lanes without their power, and
-  its pending row was removed on that figure in error. It is back.
-* Flat timing: the ECO's under-sized buffers above, and hold -14.0 ps at FF
-  from a skid register into lane 0's scan input and into lane 3's reset
-  register.
+* The top is not signed off by a `make signoff` from a clean checkout. Its
+  rebuild with the changes of this round (full2 at e1dfce0) was signed off
+  from a clone with the lane's earlier databases and views written again,
+  not rebuilt from the checkout.
+* Flat timing: setup -69.2 ps at SS in `func` and `mbist` from the sensor
+  inputs into `u_sensor_input/capture_syndrome`, where the top's own
+  sign-off passes. The flat run takes the port budgets' reference register
+  from the mean of every register of the design, lanes included (716.4 ps
+  late at SS on that path), where the top's sign-off takes it from the top's
+  registers. Hold, which missed by 14.0 ps across the lane boundary, now
+  passes in every mode after the lane views took the lane's own OCV.
+* The port registers' branch is set by the estimate 25 ps after the other
+  registers, from the first rebuild's correlation, which the second
+  rebuild did not repeat (there it landed 14 ps late at SS and 27 ps late
+  at FF, inside the 46 ps window). The setting rests on two runs.
 * Two control mutants survive the top's bench, and the mutants check passes
   its bar with them (18 of 20 control mutants caught, where 14 are needed). Neither
   shows at any port under the stimulus that the interface specification
