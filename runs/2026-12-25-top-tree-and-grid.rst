@@ -240,12 +240,13 @@ finished when this record was written::
     PASS  slack        63 of 63 items passed
     PASS  clocks       24 of 24 items passed
     PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
 
-and ``placement``, ``size``, ``structure``, ``design``, ``grid``, ``lvs``,
+(drop 0.78% on VDD and 1.36% on VSS) and ``placement``, ``size``, ``structure``, ``design``, ``grid``, ``lvs``,
 ``macros``, ``crossings``, ``equiv``, ``parasitics``, ``corners``,
-``exceptions``, ``constrained``, ``sdc`` and ``bench``. ``ir``, ``power``,
-``coverage``, ``rtl``, ``drc``, ``gatesim``, ``mutants``, ``faults``,
-``levels``, ``goals`` and ``record`` were still running, so this record has no verdict line for it.
+``exceptions``, ``constrained``, ``sdc``, ``bench``, ``power``, ``coverage``,
+``rtl`` and ``gatesim``. ``drc``, ``mutants``, ``faults``, ``levels``,
+``goals`` and ``record`` were still running, so this record has no verdict line for it.
 
 Flat timing on the same databases (``scripts/flat_timing.py``, ps)::
 

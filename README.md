@@ -33,7 +33,7 @@ grid is built around each lane's centre line.
 The top was rebuilt with all of this from the f179e8d floorplan on the
 signed-off lane (experiment full2, scripts of e1dfce0), routed to 0
 violations, and mended by the ECO with 15 resizes and 3 hold buffers. Its
-whole sign-off from a clone of e1dfce0 had passed every check it had finished (19, among them `slack`, `clocks`, `electrical`, `routing`, `lvs` and `sdc`) when this was written, with `ir`, `drc`, `gatesim`, `mutants`, `faults`, `levels`, `goals`, `record`, `power`, `coverage` and `rtl` still running. This is not a
+whole sign-off from a clone of e1dfce0 had passed every check it had finished (24, among them `slack`, `clocks`, `electrical`, `ir`, `routing`, `lvs`, `gatesim` and `sdc`) when this was written, with `drc`, `mutants`, `faults`, `levels`, `goals` and `record` still running. This is not a
 `make signoff` from a clean checkout, which is the next run. Flat timing on
 the same databases holds in every mode and corner but misses setup by
 69.2 ps at SS on the sensor inputs in `func` and `mbist`, where the flat
@@ -52,10 +52,10 @@ registers. The table gives each target against the latest measured figure.
 | MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` in the `make signoff` of f179e8d |
 | scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` in the `make signoff` of f179e8d |
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` in the `make signoff` of f179e8d |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top passes before the ECO (the ECO changed 18 cells); on the f179e8d routed top with the new grid in place, 0.794% on VDD and 1.284% on VSS | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS after its ECO (3.60% and 3.88% on the f179e8d top) | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
 | idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d; top bench and mutants again at 32577d3 |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: 19 checks passed and none failed when this was written, 11 still running | lane: `make signoff` of f179e8d, again at 2cb045d; top: full2 at e1dfce0 |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: 24 checks passed and none failed when this was written, 6 still running | lane: `make signoff` of f179e8d, again at 2cb045d; top: full2 at e1dfce0 |
 
 ## What is closed and what is open
 
