@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -82,7 +83,6 @@ def session(mode, corner, inputs, args, folder):
     results = folder / f"{mode}_{corner}.results"
     results.unlink(missing_ok=True)
     env = dict(os.environ, SIGNOFF_MODE=mode, FLAT_LIBS=libraries(corner), FLAT_RESULTS=str(results),
-               FLAT_SDC=str(ROOT / "flow/constraints/pcu_top.sdc"),
                FLAT_CLOCKS="ideal" if args.ideal_clocks else "propagated", **inputs)
     log = folder / f"{mode}_{corner}.log"
     seconds = run(["sta", "-no_init", "-exit", str(ROOT / "scripts/flat_timing.tcl")], env, log, args.timeout * 60)
@@ -106,6 +106,9 @@ def session(mode, corner, inputs, args, folder):
             figures[key] = float(value)
         except ValueError:
             raise Failed(f"{results.name}: unreadable {key} '{value}'")
+    if found.get("references") != inputs["FLAT_REFERENCES"]:
+        raise Failed(f"{results.name}: {found.get('references')} port references from the top's registers, "
+                     f"expected {inputs['FLAT_REFERENCES']}")
     return {"figures": figures, "lanes": int(found["lanes"]), "unannotated": int(found["unannotated"]),
             "floating": found["floating"], "scan_flops": int(found["scan_flops"]), "seconds": seconds}
 
@@ -151,6 +154,18 @@ def main():
         print("note: parasitics are estimated from placement, not extracted; these figures are not sign-off figures")
     if args.ideal_clocks:
         print("note: clocks are ideal, so skew and insertion delay are left out")
+
+    # The SDC's port budgets take their reference from top_mean_arrival in
+    # scripts/flat_timing.tcl, which leaves the lanes' registers out.
+    top_sdc = ROOT / "flow/constraints/pcu_top.sdc"
+    text, count = re.subn(r"\[at_mean_arrival ", "[top_mean_arrival ", top_sdc.read_text())
+    if count == 0:
+        print(f"FAIL flat_timing: no at_mean_arrival in {top_sdc.relative_to(ROOT)}")
+        return 1
+    flat_sdc = folder / "pcu_top_flat.sdc"
+    flat_sdc.write_text(text)
+    inputs["FLAT_SDC"] = str(flat_sdc)
+    inputs["FLAT_REFERENCES"] = str(count)
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
     outcomes = {}

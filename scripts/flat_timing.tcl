@@ -63,6 +63,75 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "flat_timing: no count in report_parasitic_annotation"
 }
 
+# Port reference
+# The flat design also holds the lanes' own registers, which sit a lane
+# tree later than the top's, so their mean would move every port budget
+# later. Ports count from the top's registers, as in the top's sign-off and
+# the integration notes; the SDC copy calls this in place of at_mean_arrival.
+proc top_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins whole
+    if {![dict size $whole]} {
+        lappend ::references "$name ideal"
+        return [list -clock $name]
+    }
+    set prefixes {}
+    foreach lane $::lanes {
+        lappend prefixes "[get_full_name $lane]/"
+    }
+
+    set kept {}
+    dict for {pin corners} $pins {
+        set full [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes {
+            if {[string first $prefix $full] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} {
+            dict set kept $pin $corners
+        }
+    }
+    if {![dict size $kept]} {
+        error "flat_timing: $name reaches no register outside the lanes"
+    }
+
+    set times {}
+    dict for {pin corners} $kept {
+        dict for {corner time} $corners {
+            dict lappend times $corner $time
+        }
+    }
+    set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+    # Nearest rising register, as at_mean_arrival ranks them
+    set ranked {}
+    dict for {pin corners} $kept {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} {
+            continue
+        }
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "flat_timing: $name reaches every top register inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+
+    dict for {corner mean} $means {
+        puts [format "flat_timing: %s ports count from %s; top registers %d of %d, mean %.1f ps, whole design %.1f ps (%s)" \
+            $name $label [dict size $kept] [dict size $pins] [expr {$mean * 1e12}] [expr {[dict get $whole $corner] * 1e12}] $corner]
+    }
+    lappend ::references "$name $label"
+    return [list -clock $name -reference_pin $pin]
+}
+set references {}
+
 # Constraints
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
@@ -140,6 +209,7 @@ puts $results "lanes [llength $lanes]"
 puts $results "unannotated $unannotated"
 puts $results "floating [llength $floating] [lrange $floating 0 3]"
 puts $results "scan_flops $scan_flops"
+puts $results "references [llength $references]"
 puts $results "setup_wns $setup_wns"
 puts $results "setup_tns $setup_tns"
 puts $results "hold_wns $hold_wns"

@@ -35,15 +35,13 @@ signed-off lane (experiment full2, scripts of e1dfce0), routed to 0
 violations, and mended by the ECO with 15 resizes and 3 hold buffers. Its
 whole sign-off from a clone of e1dfce0 had passed every check it had finished (24, among them `slack`, `clocks`, `electrical`, `ir`, `routing`, `lvs`, `gatesim` and `sdc`) when this was written, with `drc`, `mutants`, `faults`, `levels`, `goals` and `record` still running. This is not a
 `make signoff` from a clean checkout, which is the next run. Flat timing on
-the same databases holds in every mode and corner but misses setup by
-69.2 ps at SS on the sensor inputs in `func` and `mbist`, where the flat
-run takes its port reference from the mean of the whole design's
-registers. The table gives each target against the latest measured figure.
+the same databases passes in every mode and corner once its port budgets
+count from the top's registers, as the top's sign-off does. The table gives each target against the latest measured figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps at SS, hold +2.7 ps at FF; top: every setup and hold item of sign-off passes after the ECO (before it: setup -31.7 ps at SS on 10 endpoints, hold -8.8 ps at FF on 26) | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
-| flat timing | every mode, extracted parasitics | hold met in every mode (+2.9 ps at SS, +3.5 ps at FF, +5.4 ps across the lane boundary); setup -69.2 ps at SS in `func` and `mbist` on the sensor inputs, met in `shift` | `scripts/flat_timing.py` on full2 after its ECO |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +2.1 ps at SS in `func` and `mbist`, +546.3 ps in `shift`; hold +2.9 ps at SS and +3.5 ps at FF, +5.4 ps across the lane boundary | `make flat-timing` (scripts of the commit that adds this row) on full2 after its ECO |
 | throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
 | utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` and the lane sign-off in the `make signoff` of f179e8d |
 | channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` on full2 |
@@ -98,13 +96,12 @@ Open (each miss of a check stands in `signoff/pending`):
   rebuild with the changes of this round (full2 at e1dfce0) was signed off
   from a clone with the lane's earlier databases and views written again,
   not rebuilt from the checkout.
-* Flat timing: setup -69.2 ps at SS in `func` and `mbist` from the sensor
-  inputs into `u_sensor_input/capture_syndrome`, where the top's own
-  sign-off passes. The flat run takes the port budgets' reference register
-  from the mean of every register of the design, lanes included (716.4 ps
-  late at SS on that path), where the top's sign-off takes it from the top's
-  registers. Hold, which missed by 14.0 ps across the lane boundary, now
-  passes in every mode after the lane views took the lane's own OCV.
+* Flat timing passes on full2 after its ECO, but not yet in a `make
+  signoff` from a clean checkout. It took the port budgets' reference
+  register from the mean of every register of the design, lanes included,
+  64.4 ps later at SS than the top registers' mean, and missed setup by
+  69.2 ps on the sensor inputs. It now counts the ports from the top's
+  registers, as the top's sign-off and the integration notes do.
 * The port registers' branch is set by the estimate 25 ps after the other
   registers, from the first rebuild's correlation, which the second
   rebuild did not repeat (there it landed 14 ps late at SS and 27 ps late
