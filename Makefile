@@ -50,7 +50,7 @@ lock:
 signoff:
 	status=0; \
 	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
-	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks || status=1; \
+	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks mbist-map-check || status=1; \
 	$(MAKE) -k clock-report || status=1; \
 	exit $$status
 

@@ -42,3 +42,13 @@ reset-xcheck:
 
 mbist-netlist:
 	$(PYTHON) scripts/mbist_netlist_sim.py $(CHECK_NETLISTS)
+
+# MBIST connection map in doc/, traced from the final netlists, and the
+# committed map checked against them. MBIST_RUN names the run on the page.
+.PHONY: mbist-map mbist-map-check
+mbist-map:
+	$(PYTHON) scripts/mbist_map.py --lane $(CHECK_LANE)/6_final.v --top $(CHECK_TOP)/6_final.v \
+	  $(if $(MBIST_RUN),--run '$(MBIST_RUN)')
+
+mbist-map-check:
+	$(PYTHON) scripts/mbist_map.py --check --lane $(CHECK_LANE)/6_final.v --top $(CHECK_TOP)/6_final.v

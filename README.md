@@ -68,9 +68,10 @@ Closed:
   with coverage above 99% of lines and branches in CI.
 * Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
   both levels, scan stitched by our own script with buffered `scan_out` ports
-  (`doc/scan_map.rst`), the lane's designed clock tree with `clk_en_q` on the
-  registers' mean, both levels routed to GDS with ECOs, and the lane's
-  abstract views.
+  (`doc/scan_map.rst`), the MBIST connection map of every macro traced from
+  the final netlists (`doc/mbist_map.rst`), the lane's designed clock tree
+  with `clk_en_q` on the registers' mean, both levels routed to GDS with
+  ECOs, and the lane's abstract views.
 * The lane's whole sign-off (SIGNOFF PASS, 28 checks, on the lane database of the `make signoff`
   of f179e8d). In the top's, among others
   `lvs`, `drc`, `parasitics`, `corners`, `grid`, `crossings`, `equiv`,
@@ -183,9 +184,10 @@ targets:
 | `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again |
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
+| `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
 | `make smoke` | the lane and top smoke benches |
 
 The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
