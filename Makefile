@@ -46,12 +46,14 @@ lock:
 # report. Our own checks run on the final netlists. Every check runs, and
 # the target fails if the build or any check failed. When the top's ECO
 # fails or runs out of time, the checks judge the routed top as it stood
-# before the ECO.
+# before the ECO. The hand-off views come last, from the final databases
+# and sign-off's extraction.
 signoff:
 	status=0; \
 	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
 	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks mbist-map-check || status=1; \
 	$(MAKE) -k clock-report || status=1; \
+	$(MAKE) -k views || status=1; \
 	exit $$status
 
 .PHONY: signoff-lane signoff-lane-built signoff-top

@@ -180,6 +180,107 @@ clock-report:
 	  CLOCK_REPORT_SPEF=$(PCU_ROOT)/build/signoff/pcu_top/parasitics run \
 	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
+# Hand-off views of both levels, into $(VIEWS)/pcu_lane and $(VIEWS)/pcu_top:
+# GDS, LEF, the lane's Liberty at SS, TT and FF, the netlist and the netlist
+# with supply pins for LVS, sign-off's SPEF of each corner and the SDC of each
+# mode. The SPEFs are those of the level's sign-off run (make signoff), which
+# extracts once and writes one file for each corner it times, slow, fast and
+# typical ('signoff help timing'); ASAP7 has one set of rules, so the three
+# are alike. The SDCs are the level's constraints as read on the final
+# database after the tree, with those SPEFs at all three corners, written
+# back by OpenSTA: the port budgets' reference pins and the case analysis
+# are resolved (views.tcl). A level's folder is emptied first and its
+# MANIFEST (file, bytes, sha256) comes last; a missing or empty input fails
+# the target and is named. LANE_RESULTS, TOP_RESULTS, LANE_SIGNOFF,
+# TOP_SIGNOFF and VIEWS point it at other folders.
+VIEWS ?= $(PCU_ROOT)/build/views
+LANE_SIGNOFF ?= $(PCU_ROOT)/build/signoff/pcu_lane
+TOP_SIGNOFF ?= $(PCU_ROOT)/build/signoff/pcu_top
+VIEW_CORNERS = SS FF TT
+VIEW_MODES = func shift mbist
+VIEW_LIBS = slow typical fast
+VIEWS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+LANE_VIEWS = $(VIEWS)/pcu_lane
+LANE_VIEW_INPUTS = $(addprefix $(LANE_RESULTS)/,6_final.gds 6_final.odb 6_final.v pcu_lane.lef \
+                     $(foreach lib,$(VIEW_LIBS),pcu_lane_$(lib).lib)) \
+                   $(foreach corner,$(VIEW_CORNERS),$(LANE_SIGNOFF)/parasitics/$(corner).spef)
+TOP_VIEWS = $(VIEWS)/pcu_top
+TOP_VIEW_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.odb 6_final.v) \
+                  $(foreach corner,$(VIEW_CORNERS),$(TOP_SIGNOFF)/parasitics/$(corner).spef) \
+                  $(LANE_RESULTS)/pcu_lane.lef $(foreach lib,$(VIEW_LIBS),$(LANE_RESULTS)/pcu_lane_$(lib).lib)
+VIEWS_RUN = run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/views.tcl CORNERS='slow fast typical'
+
+# Every file of $(1) that is missing or empty is named, then the step fails.
+define views_inputs
+	@missing=0; \
+	for file in $(1); do \
+	  if [ ! -s "$$file" ]; then echo "views: missing input $$file" >&2; missing=1; fi; \
+	done; \
+	exit $$missing
+endef
+
+# $(1): level, $(2): its views folder, $(3): its sign-off folder
+define views_copy_spef
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(3)/parasitics/$$corner.spef $(2)/$(1)_$$corner.spef || exit 1; \
+	done
+endef
+
+define views_manifest
+	cd $(1) && { \
+	  echo "# file bytes sha256"; \
+	  for file in $$(ls | grep -v '^MANIFEST'); do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	  done; \
+	} > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
+	cat $(1)/MANIFEST
+endef
+
+# The SDC of each mode takes its own session, three at a time.
+VIEW_SDC_LANE = $(addprefix views-lane-sdc-,$(VIEW_MODES))
+VIEW_SDC_TOP = $(addprefix views-top-sdc-,$(VIEW_MODES))
+VIEWS_SDC_MAKE = $(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) -j3 --output-sync=target
+
+.PHONY: views views-lane views-top $(VIEW_SDC_LANE) $(VIEW_SDC_TOP)
+views: views-lane views-top
+
+views-lane:
+	rm -rf $(LANE_VIEWS)
+	$(call views_inputs,$(LANE_VIEW_INPUTS))
+	mkdir -p $(LANE_VIEWS)
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/pcu_lane.gds
+	cp $(LANE_RESULTS)/pcu_lane.lef $(LANE_VIEWS)/pcu_lane.lef
+	for lib in $(VIEW_LIBS); do cp $(LANE_RESULTS)/pcu_lane_$$lib.lib $(LANE_VIEWS)/ || exit 1; done
+	cp $(LANE_RESULTS)/6_final.v $(LANE_VIEWS)/pcu_lane.v
+	$(call views_copy_spef,pcu_lane,$(LANE_VIEWS),$(LANE_SIGNOFF))
+	$(LANE_ORFS) VIEWS_STEP=netlist VIEWS_ODB=$(LANE_RESULTS)/6_final.odb VIEWS_OUT=$(LANE_VIEWS) \
+	  $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_netlist
+	$(VIEWS_SDC_MAKE) $(VIEW_SDC_LANE)
+	$(call views_manifest,$(LANE_VIEWS))
+
+$(VIEW_SDC_LANE): views-lane-sdc-%:
+	$(LANE_ORFS) VIEWS_STEP=sdc SIGNOFF_MODE=$* VIEWS_ODB=$(LANE_RESULTS)/6_final.odb VIEWS_OUT=$(LANE_VIEWS) \
+	  $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_sdc_$*
+
+# The top is timed with the lane's views from LANE_RESULTS, and the lane's
+# LEF there must be the one in the top's database.
+views-top:
+	rm -rf $(TOP_VIEWS)
+	$(call views_inputs,$(TOP_VIEW_INPUTS))
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/pcu_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/pcu_top.v
+	$(call views_copy_spef,pcu_top,$(TOP_VIEWS),$(TOP_SIGNOFF))
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_RESULTS) VIEWS_STEP=netlist VIEWS_WRITE_LEF=1 VIEWS_LANE_LEF=$(LANE_RESULTS)/pcu_lane.lef \
+	  VIEWS_ODB=$(TOP_RESULTS)/6_final.odb VIEWS_OUT=$(TOP_VIEWS) $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_netlist
+	$(VIEWS_SDC_MAKE) $(VIEW_SDC_TOP)
+	$(call views_manifest,$(TOP_VIEWS))
+
+$(VIEW_SDC_TOP): views-top-sdc-%:
+	$(TOP_ORFS) LANE_RESULTS=$(LANE_RESULTS) VIEWS_STEP=sdc SIGNOFF_MODE=$* VIEWS_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEWS_OUT=$(TOP_VIEWS) $(VIEWS_RUN) RUN_LOG_NAME_STEM=views_sdc_$*
+
 # Placement pictures for the documents
 IMAGE = timeout 600 xvfb-run -a openroad -no_init -exit $(PCU_ROOT)/flow/scripts/layout_image.tcl
 

@@ -34,6 +34,8 @@ export ADDITIONAL_LIBS = $(LANE_RESULTS)/pcu_lane_slow.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_fast.lib
+# The typical list serves only the top's hand-off SDC (make views).
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_RESULTS)/pcu_lane_typical.lib
 
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10

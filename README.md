@@ -187,9 +187,41 @@ targets:
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
+| `make views` | the hand-off views of both levels in `build/views/` (below) |
 | `make smoke` | the lane and top smoke benches |
 
 The whole sign-off of a level is `signoff run signoff/pcu_lane.toml` (then
 `signoff/pcu_top.toml`), which reads the level's final database, GDS and
 netlist from `build/`.
+
+## Hand-off views
+
+`make views`, the last step of `make signoff`, writes the views of each level
+into `build/views/pcu_lane/` and `build/views/pcu_top/` from the final
+databases and the sign-off runs in `build/signoff/`, and a `MANIFEST` of each
+file's size and SHA-256. A missing input fails it and is named.
+`LANE_RESULTS`, `TOP_RESULTS`, `LANE_SIGNOFF`, `TOP_SIGNOFF` and `VIEWS` point
+it at other folders. On the full2 top and the signed-off lane it took 2.5
+minutes.
+
+| view | file in `build/views/LEVEL/` | made by |
+|---|---|---|
+| GDS | `pcu_lane.gds`, `pcu_top.gds` (`6_final.gds`) | `make lane-eco`, `make top-eco`; copied by `make views` |
+| LEF | `pcu_lane.lef`, the abstract the top was built with | `make lane-abstract`; `make views` checks it against the top's database |
+| LEF | `pcu_top.lef`, `write_abstract_lef` on the final database | `make views` |
+| Liberty | `pcu_lane_slow.lib`, `pcu_lane_typical.lib`, `pcu_lane_fast.lib` (SS, TT, FF) | `make lane-abstract` |
+| netlist | `LEVEL.v` (`6_final.v`, without physical cells) | `make lane-eco`, `make top-eco` |
+| netlist for LVS | `LEVEL.pg.v`, with supply pins and every cell | `make views` |
+| SPEF | `LEVEL_SS.spef`, `LEVEL_FF.spef`, `LEVEL_TT.spef` | sign-off's extraction, `make signoff-lane`, `make signoff-top` |
+| SDC | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_mbist.sdc` | `make views` |
+| manifest | `MANIFEST` | `make views` |
+
+Sign-off extracts each level once, with ASAP7's one set of rules, and writes
+the same parasitics for each corner it times (SS, FF and TT). An SDC is the
+level's constraints in that mode as OpenSTA reads them on the final database
+after the clock tree, with those parasitics at all three corners, written
+back by `write_sdc`: clocks propagated, case analysis on resolved pins, and
+port budgets from one register's clock pin near the mean arrival at every
+corner, with its distance from the mean in the file's header. Times are in ps
+and capacitances in fF.
