@@ -51,7 +51,7 @@ lock:
 signoff:
 	status=0; \
 	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
-	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks mbist-map-check || status=1; \
+	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks mbist-map-check sram-paths || status=1; \
 	$(MAKE) -k clock-report || status=1; \
 	$(MAKE) -k views || status=1; \
 	exit $$status

@@ -20,7 +20,7 @@ endif
 
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist
+.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist sram-paths
 
 # Every check runs, three at a time, and the target fails if any of them
 # failed.
@@ -52,3 +52,11 @@ mbist-map:
 
 mbist-map-check:
 	$(PYTHON) scripts/mbist_map.py --check --lane $(CHECK_LANE)/6_final.v --top $(CHECK_TOP)/6_final.v
+
+# The bank macros' read and write paths, timed on the lane's sign-off
+# extraction, so PLACED does not apply. Writes doc/sram_paths.rst.
+SRAM_PARASITICS = build/signoff/pcu_lane/parasitics
+
+sram-paths:
+	$(PYTHON) scripts/sram_paths.py --lane $(CHECK_LANE)/6_final.v \
+	    --ss-spef $(SRAM_PARASITICS)/SS.spef --ff-spef $(SRAM_PARASITICS)/FF.spef

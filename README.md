@@ -150,7 +150,7 @@ last updated at the commit that carries it.
 | `tb/`, `tests/` | top-level testbench, generated cases with their generator, unit, smoke and model checks |
 | `flow/` | constraints by mode, ORFS settings, floorplan and power-grid scripts |
 | `signoff/` | sign-off configuration and limits of both levels, and the open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), budgets, model notes, design review |
+| `doc/` | specification (`plan.rst`, `interface.rst`), budgets, model notes, design review, scan map, SRAM path note |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -185,9 +185,10 @@ targets:
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
+| `make sram-paths` | the slack of the lane's bank macro paths, setup at SS and hold at FF on the lane's sign-off extraction, in `doc/sram_paths.rst` |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check, SRAM path note and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
 | `make views` | the hand-off views of both levels in `build/views/` (below) |
 | `make smoke` | the lane and top smoke benches |
 
