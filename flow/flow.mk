@@ -33,7 +33,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan ci-flow images
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan ci-flow images images-route
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
 # each timing report takes one mode. Shift has no report: OpenSTA passes no
@@ -289,6 +289,12 @@ images:
 	rm -f $(PCU_ROOT)/runs/img/pcu_lane_place.png $(PCU_ROOT)/runs/img/pcu_top_place.png
 	IMAGE_ODB=$(LANE_RESULTS)/3_place.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_lane_place.png IMAGE_WIDTH=700 $(IMAGE)
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_top_place.png IMAGE_WIDTH=1000 $(IMAGE)
+
+images-route:
+	mkdir -p $(PCU_ROOT)/runs/img
+	rm -f $(PCU_ROOT)/runs/img/pcu_lane_route.png $(PCU_ROOT)/runs/img/pcu_top_route.png
+	IMAGE_ROUTED=1 IMAGE_ODB=$(LANE_RESULTS)/6_final.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_lane_route.png IMAGE_WIDTH=700 $(IMAGE)
+	IMAGE_ROUTED=1 IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_top_route.png IMAGE_WIDTH=1000 $(IMAGE)
 
 # CI flow
 # The lane runs through placement in its own folder. Global placement alone

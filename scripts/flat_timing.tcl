@@ -63,12 +63,35 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     error "flat_timing: no count in report_parasitic_annotation"
 }
 
+# Shift case
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every register behind a gate untimed in shift, and out of the mean
+# that the port budgets count from. The shift case is therefore moved from
+# scan_en to the scan flops' SE pins before the mean is taken, and the
+# gates' SE pins are timed from scan_en.
+set scan_flops 0
+proc move_shift_case {} {
+    if {$::scan_flops} {
+        return
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach pin [get_pins -hierarchical */SE -filter "is_register_clock == 0"] {
+        if {[string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set_case_analysis 1 $pin
+            incr ::scan_flops
+        }
+    }
+}
+
 # Port reference
 # The flat design also holds the lanes' own registers, which sit a lane
 # tree later than the top's, so their mean would move every port budget
 # later. Ports count from the top's registers, as in the top's sign-off and
 # the integration notes; the SDC copy calls this in place of at_mean_arrival.
 proc top_mean_arrival {clock} {
+    if {$::env(SIGNOFF_MODE) eq "shift"} {
+        move_shift_case
+    }
     lassign [::clock_arrival::measure $clock] name pins whole
     if {![dict size $whole]} {
         lappend ::references "$name ideal"
@@ -146,20 +169,8 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every register behind a gate untimed in shift. The shift case is
-# therefore moved from scan_en to the scan flops' SE pins, and the gates'
-# SE pins are timed from scan_en.
-set scan_flops 0
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set flop_pins [get_pins -hierarchical */SE -filter "is_register_clock == 0"]
-    foreach pin $flop_pins {
-        if {[string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]]} {
-            set_case_analysis 1 $pin
-            incr scan_flops
-        }
-    }
+    move_shift_case
 }
 
 # Slack
