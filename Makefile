@@ -43,16 +43,17 @@ lock:
 # lane's, and -j3 lets the top place while the lane routes). The lane's
 # sign-off starts once the lane is finished, beside the top's routing, and
 # the top's waits for it, because the top's levels check reads the lane's
-# report. Our own checks run on the final netlists. Every check runs, and
-# the target fails if the build or any check failed. When the top's ECO
-# fails or runs out of time, the checks judge the routed top as it stood
-# before the ECO. The hand-off views come last, from the final databases
-# and sign-off's extraction.
+# report. Our own checks run on the final netlists, and the clock report
+# and the boundary slack on the top's sign-off parasitics once that is
+# done. Every check runs, and the target fails if the build or any check
+# failed. When the top's ECO fails or runs out of time, the checks judge
+# the routed top as it stood before the ECO. The hand-off views come last,
+# from the final databases and sign-off's extraction.
 signoff:
 	status=0; \
 	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
 	$(MAKE) -k -j4 signoff-top check-floorplan scan-map scan-sim own-checks mbist-map-check sram-paths || status=1; \
-	$(MAKE) -k clock-report || status=1; \
+	$(MAKE) -k clock-report boundary-slack BOUNDARY_RUN="make signoff of $$(git rev-parse --short HEAD)" || status=1; \
 	$(MAKE) -k views || status=1; \
 	exit $$status
 

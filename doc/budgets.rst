@@ -76,3 +76,66 @@ The top's own ports keep the specification's budgets: 415 ps on the sensor
 stream and ``rec_ready`` and 370 ps on the record outputs in ``func`` and
 ``mbist``, 25% of the ``ta_tck`` period on test access, and 40% of the
 clock's period on every other port and mode.
+
+Measured slack at the boundary
+------------------------------
+
+``scripts/boundary_slack.py`` (``make boundary-slack``) measures both sides
+of every lane port group in each mode, setup at SS and hold at FF, on the
+parasitics that each level's sign-off extracted. The lane side is the lane
+alone with its own constraints, so it gives the slack of the lane's part of
+the path against the budget above, with a minimum delay of 0. The top side
+is the top with the lanes as their timing views. The views' setup and hold
+arcs carry the lane's own path from the pin to its port register
+(``flow/scripts/lane_abstract.tcl``), so the top side gives the slack of the
+whole path across the boundary, from the top's register to the lane's, at
+the worst of the six lanes. A group is named as in the lane's RTL
+(``stream_counts`` holds all 24 bits).
+
+The tables are generated into ``boundary_slack.rst`` and included here.
+Run full2eco is the rebuilt top (experiment full2, scripts of e1dfce0)
+after its ECO, on the lane of the ``make signoff`` of f179e8d, each with the
+parasitics of its own whole sign-off run. ``make signoff`` writes the
+tables again from its own databases.
+
+.. include:: boundary_slack.rst
+
+A dash marks a group that the constraints leave without a path:
+``scan_en`` is held at 0 by case analysis in ``func`` and ``mbist``, and
+``scan_out`` has a setup false path there, because the chains carry nothing
+outside shift.
+
+In full2eco every lane input keeps at least 143.6 ps of its 459.5 ps and
+every output at least 199.2 ps. The lane's part of an input path is mostly
+hold buffers (six ``BUFx2`` after ``cfg_data[43]``, 177 ps at SS), which a
+minimum delay of 0 from the reference register needs against the 5% OCV on
+both clock paths. Where the top figure is below the lane figure (``rst_n``,
+``cfg_valid`` and ``scan_in``), the top's part of the path takes more than
+its half, by about 10 to 28 ps, and the lane's spare covers it. ``rst_n``
+is the reset fan-out from ``lane_reset_n``, and ``scan_in`` in ``func`` is
+the hop from the top's own ``scan_in`` port with its 40% input delay. Hold
+is the closer margin: 2.4 ps at the lane's ``scan_in`` (into ``clk_en_q``,
+the first flop of chain 10), 3.9 ps at its ``clk_en``, and 4.5 ps over the
+whole path into lane 2's ``stream_counts``.
+
+In ``shift`` the script moves the SDC's case on ``scan_en`` to the scan
+flops' SE pins, as flat timing does, because OpenSTA passes no clock edge
+through a clock gate whose SE is held at 1. It does so while the SDC is
+read, so that the mean clock arrival that the budgets count from still
+holds the registers behind the gates. ``scan_out`` then keeps 327.8 ps of
+its 4,500 ps on the lane side, because the lockup latch launches at the
+falling edge, half a period into the cycle.
+
+On the top side ``scan_en`` has no path in ``shift``. The lane's views are
+written in ``func`` (``make lane-abstract``), where ``scan_en`` is held at
+0, so they carry no check on it, and the top's timing with the views never
+reaches it. The lane side times it into the clock gates (2,907.4 ps of
+setup, 398.1 ps of hold), and flat timing times the whole path with the
+same case on the flops, so the script accepts this one gap by name and
+marks it with a dash. The check fails on any other group without a path,
+for example on a lane whose port reaches no register:
+``tests/cases/boundary_cut_port.py`` cuts ``mbist_start`` from
+its loads in the lane netlist, and the lane side then reads::
+
+    lane  func   setup  mbist_start          in     no path
+    FAIL boundary_slack lane func setup mbist_start: no path

@@ -20,7 +20,7 @@ endif
 
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist sram-paths
+.PHONY: own-checks flat-timing slvt-share idle-power reset-xcheck mbist-netlist sram-paths boundary-slack
 
 # Every check runs, three at a time, and the target fails if any of them
 # failed.
@@ -60,3 +60,12 @@ SRAM_PARASITICS = build/signoff/pcu_lane/parasitics
 sram-paths:
 	$(PYTHON) scripts/sram_paths.py --lane $(CHECK_LANE)/6_final.v \
 	    --ss-spef $(SRAM_PARASITICS)/SS.spef --ff-spef $(SRAM_PARASITICS)/FF.spef
+
+# Slack on both sides of the lane boundary, on the parasitics that each
+# level's sign-off extracted, so it runs after both sign-off runs and not
+# on placed databases. It writes the table that doc/budgets.rst includes.
+BOUNDARY_RUN ?= build/ at $(shell git rev-parse --short HEAD)
+boundary-slack:
+	$(PYTHON) scripts/boundary_slack.py --lane $(CHECK_LANE)/6_final.v --lane-views $(CHECK_LANE) \
+	  --lane-signoff build/signoff/pcu_lane --top $(CHECK_TOP)/6_final.v --top-signoff build/signoff/pcu_top \
+	  --table doc/boundary_slack.rst --run "$(BOUNDARY_RUN)"

@@ -103,6 +103,10 @@ Open (each miss of a check stands in `signoff/pending`):
   64.4 ps later at SS than the top registers' mean, and missed setup by
   69.2 ps on the sensor inputs. It now counts the ports from the top's
   registers, as the top's sign-off and the integration notes do.
+* The lane's timing views are written in `func`, where `scan_en` is held
+  at 0, so the top's timing with the views has no arc on `scan_en` into
+  the lanes in `shift`. Only flat timing times that path
+  (`doc/budgets.rst`).
 * The port registers' branch is set by the estimate 25 ps after the other
   registers, from the first rebuild's correlation, which the second
   rebuild did not repeat (there it landed 14 ps late at SS and 27 ps late
@@ -150,7 +154,7 @@ last updated at the commit that carries it.
 | `tb/`, `tests/` | top-level testbench, generated cases with their generator, unit, smoke and model checks |
 | `flow/` | constraints by mode, ORFS settings, floorplan and power-grid scripts |
 | `signoff/` | sign-off configuration and limits of both levels, and the open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), budgets, model notes, design review, scan map, SRAM path note |
+| `doc/` | specification (`plan.rst`, `interface.rst`), budgets, integration notes, model notes, design review, scan and MBIST maps, SRAM path note |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -187,6 +191,7 @@ targets:
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
 | `make sram-paths` | the slack of the lane's bank macro paths, setup at SS and hold at FF on the lane's sign-off extraction, in `doc/sram_paths.rst` |
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
+| `make boundary-slack` | slack on both sides of the lane boundary per port group and mode, on sign-off's parasitics of each level, into the table in `doc/budgets.rst` |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
 | `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check, SRAM path note and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
 | `make views` | the hand-off views of both levels in `build/views/` (below) |
