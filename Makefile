@@ -3,17 +3,25 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci tables model-check cases bench unit lock ci-signoff signoff
+.PHONY: all ci tables model-check cases bench unit lock ci-signoff-lane ci-signoff-top signoff
 
 all: ci
 
-# CI: the model and unit checks, sign-off's function groups at both levels,
-# then the lane's flow through placement with its own checks
-ci: model-check unit ci-signoff ci-flow
+# CI: the model and unit checks, then sign-off's function groups at both
+# levels beside the flow through global placement (flow/flow.mk), on 5, 7
+# and 3 threads. The bench, coverage and mutant builds are each one C++
+# compile of over five minutes, and sign-off starts one only with three
+# threads free, so a level's mutant build waits for the other two. The top
+# gets the spare thread because its mutants take longest. Every part runs
+# when another fails.
+ci: model-check unit
+	$(MAKE) --no-print-directory -k -j 5 ci-signoff-lane ci-signoff-top ci-flow
 
-ci-signoff:
-	$(SIGNOFF) run signoff/pcu_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_lane
-	$(SIGNOFF) run signoff/pcu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+ci-signoff-lane:
+	$(SIGNOFF) run -j 5 signoff/pcu_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_lane
+
+ci-signoff-top:
+	$(SIGNOFF) run -j 7 signoff/pcu_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 
 # lookup tables of the lane arithmetic
 tables:

@@ -33,7 +33,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/pcu_top/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(TOP_WORK)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-eco lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan ci-flow images images-route
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco check-floorplan images images-route
 
 # The stages time every mode at once (SIGNOFF_MODE=all, see the SDC), and
 # each timing report takes one mode. Shift has no report: OpenSTA passes no
@@ -297,37 +297,70 @@ images-route:
 	IMAGE_ROUTED=1 IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(PCU_ROOT)/runs/img/pcu_top_route.png IMAGE_WIDTH=1000 $(IMAGE)
 
 # CI flow
-# The lane runs through placement in its own folder. Global placement alone
-# leaves cells off their rows, so the supply check needs the legalised
-# database, and detailed placement costs only a few minutes more. The
-# place stage's own check (place_check.tcl) fails on an unconstrained
-# endpoint, an illegal macro or an unconnected supply. The top is only
-# synthesised, against views of this lane. The floorplan check comes last,
-# so that a floorplan or scan miss still lets every other step report.
+# The lane runs through global placement in its own folder, and the top
+# through its own on views of this lane. The cells of each level are then
+# moved onto legal sites and nothing more, because the supply and keep-out
+# checks fail on cells off their rows, and the flow's place check runs
+# there. Each placed level then gets the floorplan check and sign-off's
+# early check, and both run when the other fails. The flow holds three
+# threads: three for the lane, one for each of its views, then two for the
+# top beside one for the lane's checks.
 SIGNOFF ?= signoff
 CI_WORK = $(PCU_ROOT)/build/ci
 CI_LANE_WORK = $(CI_WORK)/pcu_lane
 CI_LANE_RESULTS = $(CI_LANE_WORK)/results/asap7/pcu_lane/base
 CI_LANE_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_lane/config.mk WORK_HOME=$(CI_LANE_WORK)
 CI_TOP_WORK = $(CI_WORK)/pcu_top
+CI_TOP_RESULTS = $(CI_TOP_WORK)/results/asap7/pcu_top/base
 CI_TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PCU_ROOT)/flow/pcu_top/config.mk WORK_HOME=$(CI_TOP_WORK) \
               LANE_RESULTS=$(CI_LANE_RESULTS)
+CI_LANE_VIEWS = ci-lane-view-slow ci-lane-view-typical ci-lane-view-fast
 
-ci-flow: FLOW_CORES = 8
-ci-flow:
+.PHONY: ci-flow ci-lane-place $(CI_LANE_VIEWS) ci-lane-checks ci-top-place ci-top-checks
+
+ci-flow: ci-lane-checks ci-top-checks
+
+# pcu_lane
+ci-lane-place: FLOW_CORES = 3
+ci-lane-place:
 	$(CI_LANE_ORFS) SIGNOFF_MODE=all synth
 	$(call check_sdc_names,$(CI_LANE_WORK)/logs/asap7/pcu_lane/base)
 	$(CI_LANE_ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_floorplan.py RUN_LOG_NAME_STEM=lane_floorplan
 	$(CI_LANE_ORFS) SIGNOFF_MODE=all floorplan
-	$(CI_LANE_ORFS) SIGNOFF_MODE=all place
-	cd $(PCU_ROOT) && $(SIGNOFF) run -j $(FLOW_CORES) signoff/pcu_lane.toml --early $(CI_LANE_RESULTS)/3_place.odb --out $(CI_WORK)/early_lane
-	for corner in slow typical fast; do \
-	  $(CI_LANE_ORFS) ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=place SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
-	    RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$$corner || exit 1; \
-	done
+	$(CI_LANE_ORFS) SIGNOFF_MODE=all 3_3_place_gp
+	$(CI_LANE_ORFS) SIGNOFF_MODE=all run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_legalise.tcl \
+	  RUN_LOG_NAME_STEM=3_3_place_gp_legal
+
+$(CI_LANE_VIEWS): FLOW_CORES = 1
+$(CI_LANE_VIEWS): ci-lane-view-%: ci-lane-place
+	$(CI_LANE_ORFS) ABSTRACT_CORNER=$* ABSTRACT_STAGE=global SIGNOFF_MODE=func PCU_TIMING_VIEW=1 run \
+	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/lane_abstract.tcl RUN_LOG_NAME_STEM=lane_abstract_$*
+
+ci-lane-checks: $(CI_LANE_VIEWS)
+	status=0; \
+	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \
+	  --odb $(CI_LANE_RESULTS)/3_3_place_gp_legal.odb --config $(PCU_ROOT)/flow/pcu_lane/config.mk \
+	  --work-home $(CI_LANE_WORK) || status=1; \
+	cd $(PCU_ROOT) && $(SIGNOFF) run -j 1 signoff/pcu_lane.toml --early $(CI_LANE_RESULTS)/3_3_place_gp_legal.odb \
+	  --out $(CI_WORK)/early_lane || status=1; \
+	exit $$status
+
+# pcu_top
+ci-top-place: FLOW_CORES = 2
+ci-top-place: $(CI_LANE_VIEWS)
 	$(CI_TOP_ORFS) SIGNOFF_MODE=all synth
 	$(call check_sdc_names,$(CI_TOP_WORK)/logs/asap7/pcu_top/base)
-	cd $(PCU_ROOT) && $(SIGNOFF) run -j $(FLOW_CORES) signoff/pcu_top.toml -D lane_views=$(CI_LANE_RESULTS) \
-	  --early $(CI_TOP_WORK)/results/asap7/pcu_top/base/1_2_yosys.v --out $(CI_WORK)/early_top
-	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_lane \
-	  --odb $(CI_LANE_RESULTS)/3_place.odb --config $(PCU_ROOT)/flow/pcu_lane/config.mk --work-home $(CI_LANE_WORK)
+	$(CI_TOP_ORFS) run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/top_floorplan.py RUN_LOG_NAME_STEM=top_floorplan
+	$(CI_TOP_ORFS) SIGNOFF_MODE=all floorplan
+	$(CI_TOP_ORFS) SIGNOFF_MODE=all 3_3_place_gp
+	$(CI_TOP_ORFS) SIGNOFF_MODE=all run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/place_legalise.tcl \
+	  RUN_LOG_NAME_STEM=3_3_place_gp_legal
+
+ci-top-checks: ci-top-place
+	status=0; \
+	timeout 600 openroad -python -exit $(PCU_ROOT)/scripts/check_floorplan.py --level pcu_top \
+	  --odb $(CI_TOP_RESULTS)/3_3_place_gp_legal.odb --config $(PCU_ROOT)/flow/pcu_top/config.mk \
+	  --work-home $(CI_TOP_WORK) || status=1; \
+	cd $(PCU_ROOT) && $(SIGNOFF) run -j 2 signoff/pcu_top.toml -D lane_views=$(CI_LANE_RESULTS) \
+	  --early $(CI_TOP_RESULTS)/3_3_place_gp_legal.odb --out $(CI_WORK)/early_top || status=1; \
+	exit $$status

@@ -15,7 +15,8 @@ if {[info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) ne ""} {
 }
 
 # The routed lane is read with its clock tree and extracted parasitics, the
-# placed one with ideal clocks and estimated wires.
+# placed one with ideal clocks and estimated wires. CI's lane stops at its
+# legalised global placement (global).
 set stage $::env(ABSTRACT_STAGE)
 switch $stage {
     final {
@@ -24,6 +25,9 @@ switch $stage {
     }
     place {
         read_db $::env(RESULTS_DIR)/3_place.odb
+    }
+    global {
+        read_db $::env(RESULTS_DIR)/3_3_place_gp_legal.odb
     }
     default {
         error "lane_abstract: unknown ABSTRACT_STAGE $stage"
@@ -36,7 +40,7 @@ switch $stage {
         set_propagated_clock [all_clocks]
         read_spef $::env(RESULTS_DIR)/6_final.spef
     }
-    place {
+    place - global {
         estimate_parasitics -placement
     }
 }

@@ -170,14 +170,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's checks, the datapath unit test, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the lane's flow through
-detailed placement with scan stitched and the flow's own checks, `signoff run
---early` on the placed lane and on the synthesised top, and the floorplan
-check. From a fresh clone of dc6c4ed with an empty HOME it passed in 32
-minutes on 15 cores shared with other runs. The time is over the 20 minutes
-aimed at, mostly for the two mutant runs and the lane's placement. Other
-targets:
+It runs the model's checks and the datapath unit test, then three parts side
+by side: `signoff run --only lock,design,bench,mutants,coverage` on each level,
+and the flow of both levels through global placement with scan stitched, the
+top on views of the lane that CI placed. The cells of each level are then
+moved onto legal sites, without resizing or detailed placement, for the flow's
+place check, the floorplan check and `signoff run --early`. The parts hold 5,
+7 and 3 threads. From a fresh clone of f099e39 with these targets and an empty HOME
+it passed in 23.7 minutes under `nice -n 10`, while a lane detailed route of
+8 threads ran beside it (load average 13.5). The top's function groups set
+the time: its bench and coverage builds took 9 minutes under that load, its
+mutant build 7 more after them and its mutant runs another 7. The flow ended
+at 21.4 minutes. This is still over the 20 minutes aimed at (the earlier CI
+took 32). Each bench build is mostly one C++ file of 10 MB, the testbench's
+main process with every task inlined into it (`tap_step` about a thousand
+times), which compiles on one thread. Other targets:
 
 | target | does |
 |---|---|
