@@ -259,7 +259,8 @@ the first 300 cycles are ignored and counted. Registers, counters, FIFOs, the
 write queue and pending inits are cleared. The MBIST fail bits of the lanes and
 of the top are kept, so a failure found just before a reset is still reported.
 
-``ta_trst_n`` is the test reset. It returns the TAP to Test-Logic-Reset with
+``ta_trst_n`` is the test reset. It must be low across at least one rising edge of
+``ta_tck``. It returns the TAP to Test-Logic-Reset with
 ``IDCODE`` selected and clears ``MBIST_RESULT``. A ``clk`` side that is mid-run is
 not disturbed: the run completes, but its result is not copied, because
 ``running`` was cleared.
