@@ -18,28 +18,9 @@ if {$side eq "lane"} {
 }
 read_spef $::env(BOUNDARY_SPEF)
 
-# A driver whose net has no load has no parasitics to read (the tree
-# builder's dummy loads, unread inputs), so only the others count.
-sta::with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    error "boundary_slack: no count in report_parasitic_annotation"
-}
-set unannotated {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set driver [get_ports -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_pins -quiet $name]
-    }
-    if {![llength $driver] || [llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} {
-        lappend unannotated $name
-    }
-}
+# Drivers without parasitics
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_drivers] unannotated floating
 
 # Constraints
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which

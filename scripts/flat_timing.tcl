@@ -36,32 +36,9 @@ foreach lane $lanes {
     read_spef -path [string map {[ \\[ ] \\]} [get_full_name $lane]] $::env(FLAT_LANE_SPEF)
 }
 
-# A driver without a load has no parasitics to read, so it is counted
-# apart: an input port before the chains are stitched, and the dummy loads
-# that the tree builder adds (clkload*), whose outputs are left open.
-sta::with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-}
-set unannotated 0
-set floating {}
-foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set driver [get_ports -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_pins -quiet $name]
-    }
-    if {[llength $driver] && [llength [get_fanout -from $driver -flat -pin_levels 1]] <= 1} {
-        lappend floating $name
-    } else {
-        incr unannotated
-    }
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    error "flat_timing: no count in report_parasitic_annotation"
-}
+# Drivers without parasitics
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_drivers] unannotated floating
 
 # Shift case
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
@@ -217,7 +194,7 @@ set gate_hold [worst [find_timing_paths -path_delay min -to $enables -group_path
 # Results
 set results [open $::env(FLAT_RESULTS) w]
 puts $results "lanes [llength $lanes]"
-puts $results "unannotated $unannotated"
+puts $results "unannotated [llength $unannotated]"
 puts $results "floating [llength $floating] [lrange $floating 0 3]"
 puts $results "scan_flops $scan_flops"
 puts $results "references [llength $references]"

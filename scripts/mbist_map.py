@@ -5,12 +5,12 @@ import argparse
 import gzip
 import re
 import sys
-import textwrap
 import time
 from itertools import product
 from pathlib import Path
 
 from flat_timing import Failed, libraries
+from rst import paragraph, table
 
 ROOT = Path(__file__).resolve().parent.parent
 LANE_NETLIST = "build/pcu_lane/results/asap7/pcu_lane/base/6_final.v"
@@ -957,19 +957,6 @@ def design_master(lane_map, group):
 def listed(names):
     names = [f"``{name}``" for name in names]
     return " and ".join([", ".join(names[:-1]), names[-1]]) if len(names) > 1 else "".join(names)
-
-
-def table(header, rows):
-    cells = [header] + rows
-    widths = [max(len(str(row[column])) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
-
-def paragraph(text):
-    return textwrap.wrap(text, 96, break_on_hyphens=False) + [""]
 
 
 def document(lane_map, top_map, codes, run):

@@ -4,8 +4,9 @@
 import argparse
 import json
 import sys
-import textwrap
 from pathlib import Path
+
+from rst import paragraph, table
 
 ROOT = Path(__file__).resolve().parent.parent
 RESULTS = "build/{level}/results/asap7/{level}/base/scan_chains.json"
@@ -24,19 +25,6 @@ def read(path, level):
 
 def name(text):
     return f"``{text.replace(chr(92), '')}``"
-
-
-def table(header, rows):
-    cells = [header] + rows
-    widths = [max(len(str(row[column])) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
-
-def paragraph(text):
-    return textwrap.wrap(text, 96, break_on_hyphens=False) + [""]
 
 
 def spread(values):

@@ -6,10 +6,10 @@ import os
 import re
 import subprocess
 import sys
-import textwrap
 from pathlib import Path
 
 from flat_timing import NLDM, Failed, libraries, run
+from rst import paragraph, table
 
 ROOT = Path(__file__).resolve().parent.parent
 LANE_RESULTS = "build/pcu_lane/results/asap7/pcu_lane/base"
@@ -138,19 +138,6 @@ def judge(found, derate, access, corner):
 
 def literal(text):
     return f"``{text}``"
-
-
-def table(header, rows):
-    cells = [header] + rows
-    widths = [max(len(str(row[column])) for row in cells) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    return lines + [rule, ""]
-
-
-def paragraph(text):
-    return textwrap.wrap(text, 96, break_on_hyphens=False) + [""]
 
 
 def signed(value):

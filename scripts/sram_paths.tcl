@@ -82,34 +82,9 @@ if {![llength $macros]} {
 # Parasitics
 read_spef $::env(SRAM_SPEF)
 
-# A driver without a load has no parasitics to read, so it is counted
-# apart: unused input ports and the dummy loads of the tree builder.
-sta::with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-    error "sram_paths: no count in report_parasitic_annotation"
-}
-set unannotated 0
-set floating 0
-foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    set driver [get_ports -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_pins -quiet $name]
-    }
-    if {[llength $driver] && [llength [get_fanout -from $driver -flat -pin_levels 1]] <= 1} {
-        incr floating
-    } else {
-        incr unannotated
-    }
-}
-if {$floating + $unannotated != $listed} {
-    error "sram_paths: $listed unannotated drivers listed, [expr {$floating + $unannotated}] read"
-}
+# Drivers without parasitics
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [unannotated_drivers] unannotated floating
 
 # Constraints
 set ::clock_tree_built 1
@@ -121,8 +96,8 @@ set launchers [all_registers -clock_pins]
 set results [open $::env(SRAM_RESULTS) w]
 puts $results "corner $corner"
 puts $results "check $check"
-puts $results "unannotated $unannotated"
-puts $results "floating $floating"
+puts $results "unannotated [llength $unannotated]"
+puts $results "floating [llength $floating]"
 
 # Groups by macro
 # Read: from the macro clock through rd_out into a register. Write: from a
