@@ -256,8 +256,12 @@ puts "eco: $skew_buffers clock buffers for useful skew"
 
 # Hold, with a handful of buffers at most
 # repair_timing stops with RSZ-0060 when it reaches the cap, and the misses
-# it leaves are sign-off's to report.
-if {[catch {repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+# it leaves are sign-off's to report. The timing here is sign-off's own
+# extraction, so hold gets no margin. With 5 ps, a top whose hold was met
+# got five buffers, the first on lane 2's stream_counts inputs, and the
+# router then found no access to that lane's stream_counts[23] pin
+# (DRT-1231) on every retry.
+if {[catch {repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
                 -max_buffer_percent 0.05} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
