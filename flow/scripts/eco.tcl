@@ -179,38 +179,6 @@ estimate_parasitics -placement
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
 
-# Cells at the lane pins
-# The lane's pins are M5 stubs on its edge, 0.576 um apart. Once a net at a
-# lane pin lost its wires, the incremental router found no access to the
-# pin again (DRT-1231 at lane 2's stream_counts[23] on every retry, in the
-# make signoff of 278c272, with and without hold buffers), so the cells on
-# those nets and the nets themselves are left as routed.
-set boundary {}
-set boundary_nets {}
-foreach lane [$block getInsts] {
-    if {[[$lane getMaster] getName] ne "pcu_lane"} {
-        continue
-    }
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-            continue
-        }
-        if {![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend boundary_nets $net
-        }
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                dict set boundary [$inst getName] [[$inst getMaster] getName]
-            }
-        }
-    }
-}
-puts "eco: [dict size $boundary] cells at the lane pins left as they are"
-
 # Slew and capacitance
 # With sign-off's extraction, long nets at the top's edges and across the
 # spine miss the slew limit, so the design rules are mended first.
@@ -289,24 +257,16 @@ puts "eco: $skew_buffers clock buffers for useful skew"
 # Hold, with a handful of buffers at most
 # repair_timing stops with RSZ-0060 when it reaches the cap, and the misses
 # it leaves are sign-off's to report. The timing here is sign-off's own
-# extraction, so hold gets no margin.
+# extraction, so hold gets no margin. With 5 ps, a top whose hold was met
+# got five buffers, the first on lane 2's stream_counts inputs, and the
+# router then found no access to that lane's stream_counts[23] pin
+# (DRT-1231) on every retry.
 if {[catch {repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
                 -max_buffer_percent 0.05} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
     }
     puts "eco: hold repair stopped at its buffer cap"
-}
-
-dict for {name master} $boundary {
-    set inst [$block findInst $name]
-    if {[[$inst getMaster] getName] ne $master} {
-        error "eco: $name at a lane pin was resized"
-    }
-    $inst setDoNotTouch 0
-}
-foreach net $boundary_nets {
-    $net setDoNotTouch 0
 }
 
 # Only new and resized cells move in legalisation.
