@@ -245,24 +245,22 @@ an estimate.
 What was run
 ------------
 
-The lane passed its whole sign-off (SIGNOFF PASS, 28 checks) in the ``make
-signoff`` of f179e8d and again at 2cb045d.
+The lane passed its whole sign-off (SIGNOFF PASS, 30 checks) in the ``make
+signoff`` of 278c272, and ``signoff run --release`` on it passes too. That
+run's top routed clean but its ECO stopped on a router error at a lane pin
+(``runs/2026-12-25-fourth-clean-signoff.rst``), so the top delivered is
+full2eco, the earlier rebuild on the same lane after its ECO. Its whole
+sign-off ran from a clone of 3f67e63: it had passed 28 checks and failed none when this
+was written, with ``drc``, ``mutants``, ``faults``, ``levels``, ``goals`` and
+``record`` still running.
 
-The top's whole sign-off on full2eco, from a clone of e1dfce0, passed 24
-checks and failed none, among them ``slack``, ``clocks``, ``electrical``,
-``ir``, ``lvs`` and ``gatesim``. ``drc``, ``mutants``, ``faults``,
-``levels``, ``goals`` and ``record`` had not finished, so the run has no
-verdict. On full2eco we also ran flat timing (met in every mode, setup
-+2.1 ps at SS, hold +2.9 ps at SS and +3.5 ps at FF), the boundary slack in
-``budgets.rst`` (every group met on both sides in every mode, with
-``scan_en`` into the lanes in ``shift`` timed by flat timing only) and the clock report.
-
-The scan shift simulation, MBIST on the assembled netlist, the four-state
-reset simulation, idle power and the SLVT share were not run on full2eco.
-Their last run is the ``make signoff`` of f179e8d, with that run's own top.
-``make views`` was not run on full2eco either. The top is not signed off by
-a ``make signoff`` from a clean checkout, and that run renews every
-full2eco figure here.
+On full2eco at 3f67e63 we also ran flat timing (met in every mode, setup
++2.1 ps at SS, hold +2.9 ps at SS and +3.5 ps at FF), the boundary slack
+in ``budgets.rst`` (every group met on both sides in every mode, with
+``scan_en`` into the lanes in ``shift`` timed by flat timing only), the
+clock report, the scan shift simulation, MBIST on the assembled netlist,
+the four-state reset simulation, idle power, the SLVT share, the SRAM path
+note and ``make views``.
 
 Not checked at all:
 

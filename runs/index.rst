@@ -45,6 +45,9 @@ top rebuild full1, routed   bdd12c6   pcu_top    GDS           -21.4     --     
 top rebuild full2           e1dfce0   pcu_top    global route  +2.4      0         +10.0     0         --     --
 top rebuild full2, routed   e1dfce0   pcu_top    GDS           -31.7     -132.8    -8.8      0         0      --
 top rebuild full2, ECO      e1dfce0   pcu_top    GDS, ECO      met       0         met       0         0      --
+make signoff, lane          278c272   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
+make signoff, top           278c272   pcu_top    GDS           -34.5     -692.0    +1.9      0         0      --
+make signoff, top ECO x3    3f67e63   pcu_top    ECO route     --        --        --        --        --     --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -65,6 +68,7 @@ Records:
 * ``2026-12-24-second-clean-signoff.rst``: the second ``make signoff``, stopped by clashing net and cell names from the leaf cutting, and the top ECO without neighbour rip-up, which did not finish routing.
 * ``2026-12-24-third-clean-signoff.rst``: the third ``make signoff``, the lane's first SIGNOFF PASS, the top's ECO that finished, its under-sized slew buffers, and the estimate against extraction at the top.
 * ``2026-12-25-top-tree-and-grid.rst``: the top's own clock tree above the leaves, scan hops, the estimate calibrated per layer, the lane views with their OCV, the top grid and bumps, and two rebuilds of the top, the second with a whole sign-off after its ECO.
+* ``2026-12-25-fourth-clean-signoff.rst``: the fourth ``make signoff``, the lane's SIGNOFF PASS and ``--release``, the top's ECO stopped by DRT-1231 at a lane pin three times, the sign-off of full2eco, and flat timing's port reference.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

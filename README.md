@@ -13,47 +13,40 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top of the second rebuild after its ECO (experiment full2 at
-e1dfce0, `runs/2026-12-25-top-tree-and-grid.rst`): six lanes, drawn as their
-abstracts, in two rows on either side of the spine, the sensor stream entering
-on the north edge and the records leaving on the south edge, on M7 over the
-lanes.*
+*The routed top after its ECO (full2eco, the top that is signed off; see
+below): six lanes, drawn as their abstracts, in two rows on either side of
+the spine, the sensor stream entering on the north edge and the records
+leaving on the south edge, on M7 over the lanes.*
 
-**Status: the lane is signed off, the top is not.** The RTL is frozen at
-8b05452. The last `make signoff` ran from a clean clone of f179e8d
-(`runs/2026-12-24-third-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
-pcu_lane: 28 passed` (run again at 2cb045d with a stale row removed). Its top
-was open on slack, clocks, electrical and IR, and those causes were worked on
-since (`runs/2026-12-25-top-tree-and-grid.rst`): the top's clock tree above
-the builder's leaves is now our own, the scan chains take their top flops
-near their ports, the global-route estimate is fitted per layer to sign-off's
-extraction, the lane's timing views carry its own OCV, and the top's power
-grid is built around each lane's centre line.
-
-The top was rebuilt with all of this from the f179e8d floorplan on the
-signed-off lane (experiment full2, scripts of e1dfce0), routed to 0
-violations, and mended by the ECO with 15 resizes and 3 hold buffers. Its
-whole sign-off from a clone of e1dfce0 had passed every check it had finished (24, among them `slack`, `clocks`, `electrical`, `ir`, `routing`, `lvs`, `gatesim` and `sdc`) when this was written, with `drc`, `mutants`, `faults`, `levels`, `goals` and `record` still running. This is not a
-`make signoff` from a clean checkout, which is the next run. Flat timing on
-the same databases passes in every mode and corner once its port budgets
-count from the top's registers, as the top's sign-off does. The table gives each target against the latest measured figure.
+**Status: the lane is signed off; the top is not yet.** The RTL is frozen
+at 8b05452. The last `make signoff` ran from a clean clone beside the lock
+(f099e39, fast-forwarded to 278c272 early in the run;
+`runs/2026-12-25-fourth-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
+pcu_lane: 30 passed`, and `signoff run --release` on the same lane passes
+too. Its top routed to 0 violations, but the top's ECO, which mends a
+setup miss of 34.5 ps at SS on the merge clock gate's enable, met DRT-1231
+at lane 2's `stream_counts[23]` pin in each of three attempts, so that run
+has no finished top. The top that is judged here is the earlier rebuild of
+the top on the same lane, bit for bit (experiment full2: scripts of
+e1dfce0, from the floorplan of f179e8d), after its ECO (full2eco):
+its whole sign-off from a clone of 3f67e63 had passed 28 checks and failed none (among them `slack`, `clocks`, `electrical`, `ir`, `lvs`, `gatesim`, `routing` and `sdc`) when this was written, with `drc`, `mutants`, `faults`, `levels`, `goals` and `record` still running.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps at SS, hold +2.7 ps at FF; top: every setup and hold item of sign-off passes after the ECO (before it: setup -31.7 ps at SS on 10 endpoints, hold -8.8 ps at FF on 26) | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
-| flat timing | every mode, extracted parasitics | met in every mode: setup +2.1 ps at SS in `func` and `mbist`, +546.3 ps in `shift`; hold +2.9 ps at SS and +3.5 ps at FF, +5.4 ps across the lane boundary | `make flat-timing` (scripts of the commit that adds this row) on full2 after its ECO |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` and the lane sign-off in the `make signoff` of f179e8d |
-| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` on full2 |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on full2 |
-| SLVT share | at most 25% of cells | lane 18.6%, top 15.5%, whole design 18.4% | `make slvt-share` in the `make signoff` of f179e8d |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` in the `make signoff` of f179e8d |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift through every chain passes at both levels | scan stitcher; `make scan-sim` in the `make signoff` of f179e8d |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` in the `make signoff` of f179e8d |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS after its ECO (3.60% and 3.88% on the f179e8d top) | lane: `make signoff` of f179e8d; top: full2 at e1dfce0 |
-| idle power | at most 15% of full load | 4.9% (8.5 of 174.4 mW at TT, standard cells, six lanes and the top) | `make idle-power` in the `make signoff` of f179e8d |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent); top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below); coverage 100% lines, 99.7% (lane) and 99.6% (top) branches | whole sign-off of each level in the `make signoff` of f179e8d; top bench and mutants again at 32577d3 |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 28 checks passed; top: 24 checks passed and none failed when this was written, 6 still running | lane: `make signoff` of f179e8d, again at 2cb045d; top: full2 at e1dfce0 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +2.1 ps, hold +4.5 ps | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +2.1 ps at SS in `func` and `mbist`, +546.3 ps in `shift`; hold +2.9 ps at SS and +3.5 ps at FF; +5.4 ps of hold across the lane boundary | `make flat-timing` on full2eco at 3f67e63 |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 278c272 |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` at 3f67e63; lane sign-off of 278c272 |
+| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` on full2eco at 3f67e63 |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on full2eco at 3f67e63 |
+| SLVT share | at most 25% of cells | lane 18.6%, top 16.2%, whole design 18.5% | `make slvt-share` on full2eco at 3f67e63 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` on full2eco at 3f67e63 |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every lane chain, the top's simulation still running | `make scan-sim` on full2eco at 3f67e63 |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on full2eco at 3f67e63 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| idle power | at most 15% of full load | 4.7% (8.2 of 174.1 mW at TT, standard cells, six lanes and the top) | `make idle-power` on full2eco at 3f67e63 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top coverage passed; mutants still running | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, and with `--release`; top: 28 checks passed and none failed when this was written, 6 still running | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
 
 ## What is closed and what is open
 
@@ -64,53 +57,48 @@ Closed:
 * The full RTL of both levels, at full size from the first synthesis, frozen
   at 8b05452. The lane count was set to six by the first synthesis
   (`runs/2026-12-22-first-synthesis.rst`), so the design holds 48 macros.
-* The top-level testbench with thirteen runs, passing on RTL at both levels,
-  with coverage above 99% of lines and branches in CI.
-* Constraints by mode, partition budgets (`doc/budgets.rst`), the floorplan of
-  both levels, scan stitched by our own script with buffered `scan_out` ports
-  (`doc/scan_map.rst`), the MBIST connection map of every macro traced from
-  the final netlists (`doc/mbist_map.rst`), the lane's designed clock tree
-  with `clk_en_q` on the registers' mean, both levels routed to GDS with
-  ECOs, and the lane's abstract views.
-* The lane's whole sign-off (SIGNOFF PASS, 28 checks, on the lane database of the `make signoff`
-  of f179e8d). In the top's, among others
-  `lvs`, `drc`, `parasitics`, `corners`, `grid`, `crossings`, `equiv`,
-  `power`, `routing` and `sdc`.
-* `make signoff` from a clean checkout builds both levels to GDS with their
-  ECOs and runs every check (5 h 7 min for f179e8d). The top builds its
-  tree and routing on the finished lane's views, and its ECO routes to 0
-  violations.
-* The top's clock tree above the builder's leaves (`flow/scripts/clock_branch_tree.tcl`,
-  skew at CTS 47 ps at most in a branch at SS, every tree input under
-  100 ps), scan hops with repeaters from the ports, the global-route estimate
-  fitted per layer to sign-off's extraction (`scripts/rc_calibrate.py`), lane
-  views with the lane's own OCV, and the top's power grid and bumps
-  (`flow/scripts/top_pdn.tcl`, `flow/scripts/top_bumps.py`), all in
-  `runs/2026-12-25-top-tree-and-grid.rst`.
-* MBIST on every macro of the assembled final netlists, the four-state reset
-  simulation, the SLVT share, idle power (4.9%), and the scan shift through
-  every chain of both levels.
+* The top-level testbench with twelve runs, passing on RTL at both
+  levels, with coverage above 99% of lines and branches in CI.
+* Constraints by mode, partition budgets with the measured slack on both
+  sides of every lane port group (`doc/budgets.rst`), the floorplan of both
+  levels, scan stitched by our own script (`doc/scan_map.rst`), the MBIST
+  connection map traced from the final netlists (`doc/mbist_map.rst`), the
+  functional SRAM path note (`doc/sram_paths.rst`), the integration notes
+  (`doc/integration.rst`), and the hand-off views (`make views`).
+* The lane: routed, mended by its ECO and signed off (`SIGNOFF PASS
+  pcu_lane: 30 passed`) in the `make signoff` of 278c272, and again with
+  `--release`.
+* The top's own clock tree above the builder's leaves, scan hops with
+  repeaters from the ports, the global-route estimate fitted per layer to
+  sign-off's extraction, lane views with the lane's own OCV, and the top's
+  power grid and bumps (`runs/2026-12-25-top-tree-and-grid.rst`).
+* Flat timing counts the top's port budgets from the top's registers, as
+  the top's sign-off does; it had taken the mean of every register of the
+  design, 64.4 ps later at SS, and missed setup by 69.2 ps.
 
 Open (each miss of a check stands in `signoff/pending`):
 
-* The top is not signed off by a `make signoff` from a clean checkout. Its
-  rebuild with the changes of this round (full2 at e1dfce0) was signed off
-  from a clone with the lane's earlier databases and views written again,
-  not rebuilt from the checkout.
-* Flat timing passes on full2 after its ECO, but not yet in a `make
-  signoff` from a clean checkout. It took the port budgets' reference
-  register from the mean of every register of the design, lanes included,
-  64.4 ps later at SS than the top registers' mean, and missed setup by
-  69.2 ps on the sensor inputs. It now counts the ports from the top's
-  registers, as the top's sign-off and the integration notes do.
-* The lane's timing views are written in `func`, where `scan_en` is held
-  at 0, so the top's timing with the views has no arc on `scan_en` into
-  the lanes in `shift`. Only flat timing times that path
-  (`doc/budgets.rst`).
+* The top is not signed off by a `make signoff` from a clean checkout. In
+  the run of 278c272 the top's ECO stopped on DRT-1231 at lane 2's
+  `stream_counts[23]` pin in its first optimization iteration, with the
+  hold repair's 5 ps margin (5 hold buffers), with no margin (no hold
+  buffers) and with every cell and net at the lane pins held (151
+  resizes). The router's retry releases the wires around the failing
+  cell, and a lane pin has none, so each retry met the same pin. The
+  routed top before the ECO misses setup by 34.5 ps at SS.
+* CI takes 23.7 minutes from a fresh clone under load, against the 20
+  aimed at (below).
+* The lane pins spread 21.2 ps at SS and 32.8 ps at FF on the full2eco top,
+  against the plan's 20 ps. Flat timing and the boundary slack pass with it.
 * The port registers' branch is set by the estimate 25 ps after the other
   registers, from the first rebuild's correlation, which the second
   rebuild did not repeat (there it landed 14 ps late at SS and 27 ps late
   at FF, inside the 46 ps window). The setting rests on two runs.
+* The lane's timing views are written in `func`, where `scan_en` is held
+  at 0, so the top's timing with the views has no arc on `scan_en` into
+  the lanes in `shift`. Only flat timing times that path.
+* Release 1.0 is not made: `signoff run --release` has run on the lane
+  only, and the tag `v1.0` is not set.
 * Two control mutants survive the top's bench, and the mutants check passes
   its bar with them (18 of 20 control mutants caught, where 14 are needed). Neither
   shows at any port under the stimulus that the interface specification
@@ -143,7 +131,8 @@ Open (each miss of a check stands in `signoff/pending`):
   as they are under the RTL freeze.
 
 The figures above come from the runs named in the table; the README itself was
-last updated at the commit that carries it.
+last updated at the commit that carries it. The history of the runs is in
+`runs/index.rst`.
 
 ## Layout of the repository
 
