@@ -103,6 +103,7 @@ MBIST on the netlists    PASS: 48 macros; a stuck bit in lane 3 state bank 1 set
 MBIST map                PASS: 48 macros in 6 lanes agree with ``doc/mbist_map.rst``
 SRAM paths               PASS: read +559.9 / +64.4 ps, write +440.4 / +54.0 ps
 scan shift, lane         PASS: 16 chains of 508 to 509 flops
+scan shift, assembled    PASS: 16 chains of 3,294 to 3,301 flops, 52.6 min
 floorplan check          PASS at both levels (run by hand, see below)
 views                    written, with their MANIFEST
 =======================  ==============================================================

@@ -41,7 +41,7 @@ its whole sign-off from a clone of 3f67e63 had passed 28 checks and failed none 
 | outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on full2eco at 3f67e63 |
 | SLVT share | at most 25% of cells | lane 18.6%, top 16.2%, whole design 18.5% | `make slvt-share` on full2eco at 3f67e63 |
 | MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` on full2eco at 3f67e63 |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every lane chain, the top's simulation still running | `make scan-sim` on full2eco at 3f67e63 |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 52.6 minutes) | `make scan-sim` on full2eco at 3f67e63 |
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on full2eco at 3f67e63 |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
 | idle power | at most 15% of full load | 4.7% (8.2 of 174.1 mW at TT, standard cells, six lanes and the top) | `make idle-power` on full2eco at 3f67e63 |
