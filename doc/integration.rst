@@ -250,9 +250,7 @@ signoff`` of 278c272, and ``signoff run --release`` on it passes too. That
 run's top routed clean but its ECO stopped on a router error at a lane pin
 (``runs/2026-12-25-fourth-clean-signoff.rst``), so the top delivered is
 full2eco, the earlier rebuild on the same lane after its ECO. Its whole
-sign-off ran from a clone of 3f67e63: it had passed 28 checks and failed none when this
-was written, with ``drc``, ``mutants``, ``faults``, ``levels``, ``goals`` and
-``record`` still running.
+sign-off ran from a clone of 3f67e63: ``SIGNOFF PASS pcu_top: 31 passed``.
 
 On full2eco at 3f67e63 we also ran flat timing (met in every mode, setup
 +2.1 ps at SS, hold +2.9 ps at SS and +3.5 ps at FF), the boundary slack

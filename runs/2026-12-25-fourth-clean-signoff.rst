@@ -85,11 +85,20 @@ sign-off ran from a fresh clone of 3f67e63 beside the lock, with
 linked to those of this run. While it ran, the clone was moved to 3e52e9d,
 which changes only documents and empties ``signoff/pending``.
 
-When this was written it had passed 28 checks and failed none, among them
-``slack`` (63 items), ``clocks``, ``electrical``, ``ir`` (0.78% on VDD,
-1.36% on VSS), ``lvs``, ``routing``, ``gatesim``, ``equiv`` and ``sdc``;
-``drc``, ``mutants``, ``faults``, ``levels``, ``goals`` and ``record`` were
-still running. Our own checks on full2eco at 3f67e63:
+It ran from 13:08 to 14:48 UTC and gave::
+
+    PASS  drc          3 of 3 items passed, 4894 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 854 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pcu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+This is the top's first SIGNOFF PASS. Setup is +2.1 ps at SS and hold
++4.5 ps at FF, the port registers lie within 47.1 ps of each other, the
+clock pin slew is 32.5 ps at TT, IR drop is 0.78% on VDD and 1.36% on VSS,
+and power 437.3 mW in the workload window. The record check compares with
+``runs/signoff.csv`` as renewed from this database in 278c272. Our own
+checks on full2eco at 3f67e63:
 
 =======================  ==============================================================
 check                    result

@@ -18,7 +18,7 @@ below): six lanes, drawn as their abstracts, in two rows on either side of
 the spine, the sensor stream entering on the north edge and the records
 leaving on the south edge, on M7 over the lanes.*
 
-**Status: the lane is signed off; the top is not yet.** The RTL is frozen
+**Status: both levels pass sign-off, but not from one `make signoff`.** The RTL is frozen
 at 8b05452. The last `make signoff` ran from a clean clone beside the lock
 (f099e39, fast-forwarded to 278c272 early in the run;
 `runs/2026-12-25-fourth-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
@@ -29,7 +29,10 @@ at lane 2's `stream_counts[23]` pin in each of three attempts, so that run
 has no finished top. The top that is judged here is the earlier rebuild of
 the top on the same lane, bit for bit (experiment full2: scripts of
 e1dfce0, from the floorplan of f179e8d), after its ECO (full2eco):
-its whole sign-off from a clone of 3f67e63 had passed 28 checks and failed none (among them `slack`, `clocks`, `electrical`, `ir`, `lvs`, `gatesim`, `routing` and `sdc`) when this was written, with `drc`, `mutants`, `faults`, `levels`, `goals` and `record` still running.
+its whole sign-off from a clone of 3f67e63 beside the lock gives `SIGNOFF
+PASS pcu_top: 31 passed`. The design is therefore signed off at both
+levels on these databases, but the top's database is not one that `make
+signoff` rebuilds from this checkout.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,8 +48,8 @@ its whole sign-off from a clone of 3f67e63 had passed 28 checks and failed none 
 | four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on full2eco at 3f67e63 |
 | static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
 | idle power | at most 15% of full load | 4.7% (8.2 of 174.1 mW at TT, standard cells, six lanes and the top) | `make idle-power` on full2eco at 3f67e63 |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top coverage passed; mutants still running | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, and with `--release`; top: 28 checks passed and none failed when this was written, 6 still running | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, and with `--release`; top: SIGNOFF PASS, 31 checks, on full2eco | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
 
 ## What is closed and what is open
 
@@ -68,6 +71,12 @@ Closed:
 * The lane: routed, mended by its ECO and signed off (`SIGNOFF PASS
   pcu_lane: 30 passed`) in the `make signoff` of 278c272, and again with
   `--release`.
+* The top: full2eco, the rebuild on the same lane after its ECO, passes
+  its whole sign-off (`SIGNOFF PASS pcu_top: 31 passed`, from a clone of
+  3f67e63), and every check of our own on it passes: flat timing in every
+  mode, the boundary slack, the scan shift through every assembled chain,
+  MBIST on the assembled netlist, the four-state reset, idle power, the
+  SLVT share and the floorplan check.
 * The top's own clock tree above the builder's leaves, scan hops with
   repeaters from the ports, the global-route estimate fitted per layer to
   sign-off's extraction, lane views with the lane's own OCV, and the top's
