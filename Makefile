@@ -56,7 +56,9 @@ lock:
 # done. Every check runs, and the target fails if the build or any check
 # failed. When the top's ECO fails or runs out of time, the checks judge
 # the routed top as it stood before the ECO. The hand-off views come last,
-# from the final databases and sign-off's extraction.
+# from the final databases and sign-off's extraction. SIGNOFF_FLAGS=--release
+# holds both levels to the release bars, where nothing may be open.
+SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) -k -j3 top-eco signoff-lane-built || status=1; \
@@ -67,13 +69,13 @@ signoff:
 
 .PHONY: signoff-lane signoff-lane-built signoff-top
 signoff-lane:
-	$(SIGNOFF) run -j 6 signoff/pcu_lane.toml --out build/signoff/pcu_lane
+	$(SIGNOFF) run -j 6 signoff/pcu_lane.toml $(SIGNOFF_FLAGS) --out build/signoff/pcu_lane
 
 signoff-lane-built: lane-abstract
 	$(MAKE) --no-print-directory signoff-lane
 
 signoff-top:
-	$(SIGNOFF) run -j 6 signoff/pcu_top.toml --out build/signoff/pcu_top
+	$(SIGNOFF) run -j 6 signoff/pcu_top.toml $(SIGNOFF_FLAGS) --out build/signoff/pcu_top
 
 include flow/flow.mk
 include flow/checks.mk

@@ -19,6 +19,7 @@ puts "eco: before, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hol
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+file delete $::env(RESULTS_DIR)/6_eco_swaps.txt
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Cells as they stand, so that the changed ones can be found afterwards
@@ -26,6 +27,12 @@ set before {}
 set moved_nets {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        lappend routed_nets $net
+    }
 }
 
 remove_fillers
@@ -184,10 +191,16 @@ read_spef -corner fast $parasitics/FF.spef
 # spine miss the slew limit, so the design rules are mended first.
 repair_design
 
-# Setup by sizing and Vt swaps in place
+# Setup by Vt swaps, then by sizing
 # Global routing meets timing with the calibrated estimate, so the ECO
-# mends what extraction moved without new cells. Any cell it adds makes the
-# router redo the whole top.
+# mends what extraction moved without new cells. A Vt twin keeps the
+# cell's outline and pins, so its wires stand. Any other change makes the
+# router redo the whole top, and in the make signoff of 278c272 that route
+# stopped three times on DRT-1231 at a lane pin, where Vt swaps alone met
+# setup.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_buffering
+puts "eco: after Vt swaps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
 # Useful skew on the last setup misses
@@ -269,13 +282,68 @@ if {[catch {repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning
     puts "eco: hold repair stopped at its buffer cap"
 }
 
-# Only new and resized cells move in legalisation.
+# Cells whose outline or pins changed
+proc layout_key {master} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend key [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    # Some Vt flavours carry their implant as an obstruction, which the
+    # router does not see.
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend key [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    return $key
+}
+set db [ord::get_db]
 set changed {}
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name]} {
+        set old_master [$db findMaster [lindex [dict get $before $name] 0]]
+        if {$old_master eq [$inst getMaster]} {
+            continue
+        }
+        if {[layout_key $old_master] eq [layout_key [$inst getMaster]]} {
+            lappend swaps [list $name [[$inst getMaster] getName]]
+            continue
+        }
+    }
+    lappend changed $inst
+}
+set lost_wires 0
+foreach net $routed_nets {
+    if {[$net getWire] eq "NULL"} {
+        incr lost_wires
+    }
+}
+puts "eco: [llength $swaps] cells swapped in place, [llength $changed] cells new or resized, $lost_wires nets without their wires"
+
+# In-place ECO
+# With only Vt swaps, the routing stands. Incremental global routing has
+# taken the wires of the swapped cells' nets in this session, so the swaps
+# are written out and made on the routed database by eco_in_place.tcl.
+if {[llength $changed] == 0 && [llength $moved_nets] == 0} {
+    set file [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
+    foreach swap $swaps {
+        puts $file $swap
+    }
+    close $file
+    puts "eco: in place, [llength $swaps] Vt swaps written, no routing"
+    exit
+}
+
+# Only new and resized cells move in legalisation.
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -285,7 +353,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "eco: [llength $changed] cells new or resized"
 
 # Nets of changed cells lose their wires and are routed again.
 set rerouted 0
@@ -316,15 +383,28 @@ global_route -end_incremental
 # The router can stop with DRT-1231 at a pin of an untouched cell beside a
 # new or resized one, whose access its neighbours' wires now block. That
 # cell's nets and those of every cell within 1 um of it lose their wires,
-# and the router runs again, up to four times. The guides stay.
-proc release_around {block inst} {
-    set reach [$block getDbUnitsPerMicron]
+# and the router runs again, up to four times. The guides stay. At a lane
+# pin, the pin's own net and the cells within 1 um of the pin are taken.
+proc release_around {block inst term_name} {
+    set released 0
     set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $term_name on [$inst getName]"
+        }
+        set box [$iterm getBBox]
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr released
+        }
+    }
+    set reach [$block getDbUnitsPerMicron]
     set x_low [expr {[$box xMin] - $reach}]
     set x_high [expr {[$box xMax] + $reach}]
     set y_low [expr {[$box yMin] - $reach}]
     set y_high [expr {[$box yMax] + $reach}]
-    set released 0
     foreach other [$block getInsts] {
         set other_box [$other getBBox]
         if {[[$other getMaster] isBlock] || [$other_box xMax] < $x_low || [$other_box xMin] > $x_high
@@ -357,11 +437,13 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
         error $message
     }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
         error "eco: no cell for $pin_name"
     }
-    puts "eco: no access at $pin_name, [release_around $block $inst] nets around it to route again"
+    set released [release_around $block $inst [string range $pin_name [expr {$split + 1}] end]]
+    puts "eco: no access at $pin_name, $released nets around it to route again"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
