@@ -23,7 +23,7 @@ pcu_top,bench_window_full_end_ns,13076
 pcu_top,bench_window_full_start_ns,6078
 pcu_top,bench_window_idle_end_ns,32957
 pcu_top,bench_window_idle_start_ns,30201
-pcu_top,cell_area_um2,3369.37
+pcu_top,cell_area_um2,3437.1
 pcu_top,core_area_um2,224905
 pcu_top,die_area_um2,227084
 pcu_top,excepted_endpoints,1104
@@ -31,7 +31,7 @@ pcu_top,exceptions,6
 pcu_top,hold_slack_ns,0.004451
 pcu_top,max_delays_ns,0.919
 pcu_top,period_ns,0.919
-pcu_top,power_mw,437.259
+pcu_top,power_mw,437.234
 pcu_top,setup_slack_ns,0.002097
 pcu_top,synth_cells,17122
 pcu_top,timed_endpoints,27309
