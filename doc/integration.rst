@@ -11,8 +11,10 @@ block.
 
 Most figures below come from run full2eco: the top of experiment full2
 (scripts of e1dfce0) after its ECO, on the lane of the ``make signoff`` of
-f179e8d, with the parasitics that sign-off extracted from each. They will
-be renewed from the next ``make signoff`` from a clean checkout.
+f179e8d, with the parasitics that sign-off extracted from each. That is
+still the only top with a whole sign-off that passes. The ``make signoff``
+of 77eb32b built the same lane and a top from the same floorplan scripts,
+and where its figures are given, the run is named.
 
 Outline and layers
 ------------------
@@ -92,8 +94,9 @@ analysis.
 =====  ======  ==========================  ===================================
 level  share   measured                    run
 =====  ======  ==========================  ===================================
-lane   1.0%    0.88%                       ``make signoff`` of f179e8d
+lane   1.0%    0.88%                       ``make signoff`` of 77eb32b
 top    2.0%    0.78% VDD, 1.36% VSS        full2eco
+top    2.0%    0.78% VDD, 1.16% VSS        ``make signoff`` of 77eb32b
 =====  ======  ==========================  ===================================
 
 At full rate each lane draws 100.7 mA from each rail (70.49 mW in its own
@@ -245,20 +248,23 @@ an estimate.
 What was run
 ------------
 
-The lane passed its whole sign-off (SIGNOFF PASS, 30 checks) in the ``make
-signoff`` of 278c272, and ``signoff run --release`` on it passes too. That
-run's top routed clean but its ECO stopped on a router error at a lane pin
-(``runs/2026-12-25-fourth-clean-signoff.rst``), so the top delivered is
-full2eco, the earlier rebuild on the same lane after its ECO. Its whole
-sign-off ran from a clone of 3f67e63: ``SIGNOFF PASS pcu_top: 31 passed``.
+The lane passed its whole sign-off under the release bars (SIGNOFF PASS,
+30 checks) in the ``make signoff`` of 77eb32b, bit for bit the lane of the
+runs of 278c272 and full2. That run's top passed 29 checks and failed
+routing and DRC at one spot, a patch that the router added to a
+``scan_en`` net next to a VSS via on M4, which no ECO could route again
+(``runs/2026-12-25-fifth-clean-signoff.rst``). The top with a whole
+sign-off that passes is full2eco, from a clone of 3f67e63: ``SIGNOFF PASS
+pcu_top: 31 passed``.
 
-On full2eco at 3f67e63 we also ran flat timing (met in every mode, setup
-+2.1 ps at SS, hold +2.9 ps at SS and +3.5 ps at FF), the boundary slack
-in ``budgets.rst`` (every group met on both sides in every mode, with
-``scan_en`` into the lanes in ``shift`` timed by flat timing only), the
-clock report, the scan shift simulation, MBIST on the assembled netlist,
-the four-state reset simulation, idle power, the SLVT share, the SRAM path
-note and ``make views``.
+On the top of the ``make signoff`` of 77eb32b we ran flat timing (met in
+every mode, setup +5.0 ps at SS, hold +2.9 ps at SS and +2.0 ps at FF),
+the boundary slack, the clock report, the scan shift simulation through
+every assembled chain, MBIST on the assembled netlist, the four-state
+reset simulation, idle power (4.7%), the SLVT share, the SRAM path note,
+the MBIST map check and ``make views``. On full2eco at 3f67e63 the same
+checks had passed, and the boundary slack in ``budgets.rst`` and the clock
+arrivals above come from there.
 
 Not checked at all:
 

@@ -13,43 +13,44 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top after its ECO (full2eco, the top that is signed off; see
-below): six lanes, drawn as their abstracts, in two rows on either side of
-the spine, the sensor stream entering on the north edge and the records
-leaving on the south edge, on M7 over the lanes.*
+*The routed top of the last `make signoff` (77eb32b), after its ECO: six
+lanes, drawn as their abstracts, in two rows on either side of the spine,
+the sensor stream entering on the north edge and the records leaving on
+the south edge, on M7 over the lanes.*
 
-**Status: both levels pass sign-off, but not from one `make signoff`.** The RTL is frozen
-at 8b05452. The last `make signoff` ran from a clean clone beside the lock
-(f099e39, fast-forwarded to 278c272 early in the run;
-`runs/2026-12-25-fourth-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
-pcu_lane: 30 passed`, and `signoff run --release` on the same lane passes
-too. Its top routed to 0 violations, but the top's ECO, which mends a
-setup miss of 34.5 ps at SS on the merge clock gate's enable, met DRT-1231
-at lane 2's `stream_counts[23]` pin in each of three attempts, so that run
-has no finished top. The top that is judged here is the earlier rebuild of
-the top on the same lane, bit for bit (experiment full2: scripts of
-e1dfce0, from the floorplan of f179e8d), after its ECO (full2eco):
-its whole sign-off from a clone of 3f67e63 beside the lock gives `SIGNOFF
-PASS pcu_top: 31 passed`. The design is therefore signed off at both
-levels on these databases, but the top's database is not one that `make
-signoff` rebuilds from this checkout.
+**Status: not signed off as one build.** The RTL is frozen at 8b05452. The
+last `make signoff` ran from a fresh clone of 77eb32b beside the lock, with
+the release bars (`SIGNOFF_FLAGS=--release`;
+`runs/2026-12-25-fifth-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
+pcu_lane: 30 passed`. Its top is finished for the first time by `make`: the
+ECO now meets setup with 140 Vt swaps made in place, without routing. The
+top passes 29 checks and every check of our own, but routing and DRC both
+flag one spot, where a patch that the router added to `net8825` after its
+last check lies 12 nm from a VSS via on M4 (`SIGNOFF FAIL pcu_top: 29
+passed; failed: routing, drc`). Moving that line end means routing again,
+and every routing pass over this top stops on DRT-1231 at lane 2's pins in
+its first repair iteration. The only top with `SIGNOFF PASS` is still
+full2eco, an earlier rebuild on the same lane (`SIGNOFF PASS pcu_top: 31
+passed`, from a clone of 3f67e63), which `make` does not rebuild from this
+checkout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +2.1 ps, hold +4.5 ps | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
-| flat timing | every mode, extracted parasitics | met in every mode: setup +2.1 ps at SS in `func` and `mbist`, +546.3 ps in `shift`; hold +2.9 ps at SS and +3.5 ps at FF; +5.4 ps of hold across the lane boundary | `make flat-timing` on full2eco at 3f67e63 |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 278c272 |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make check-floorplan` at 3f67e63; lane sign-off of 278c272 |
-| channels and spine | at most 12 um | widest 11.88 um | `make check-floorplan` on full2eco at 3f67e63 |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make check-floorplan` on full2eco at 3f67e63 |
-| SLVT share | at most 25% of cells | lane 18.6%, top 16.2%, whole design 18.5% | `make slvt-share` on full2eco at 3f67e63 |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make mbist-netlist` on full2eco at 3f67e63 |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 52.6 minutes) | `make scan-sim` on full2eco at 3f67e63 |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make reset-xcheck` on full2eco at 3f67e63 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.36% on VSS | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
-| idle power | at most 15% of full load | 4.7% (8.2 of 174.1 mW at TT, standard cells, six lanes and the top) | `make idle-power` on full2eco at 3f67e63 |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, and with `--release`; top: SIGNOFF PASS, 31 checks, on full2eco | lane: `make signoff` of 278c272; top: sign-off of full2eco at 3f67e63 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 77eb32b |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 77eb32b |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 77eb32b |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 77eb32b |
+| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 77eb32b |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 77eb32b |
+| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 77eb32b |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 77eb32b |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 46.5 minutes) | `make signoff` of 77eb32b |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 77eb32b |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 77eb32b |
+| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 77eb32b |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 77eb32b |
+| routing and DRC | no violation | lane none; top one spot at (491.35, 164.14) um: M4 spacing and line-end keep-out in the routing check, M4.S.1 twice in DRC | `make signoff` of 77eb32b |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, under the release bars; top: SIGNOFF FAIL, 29 passed, failed routing and drc; full2eco: SIGNOFF PASS, 31 checks | `make signoff` of 77eb32b; full2eco at 3f67e63 |
 
 ## What is closed and what is open
 
@@ -68,35 +69,39 @@ Closed:
   connection map traced from the final netlists (`doc/mbist_map.rst`), the
   functional SRAM path note (`doc/sram_paths.rst`), the integration notes
   (`doc/integration.rst`), and the hand-off views (`make views`).
-* The lane: routed, mended by its ECO and signed off (`SIGNOFF PASS
-  pcu_lane: 30 passed`) in the `make signoff` of 278c272, and again with
-  `--release`.
-* The top: full2eco, the rebuild on the same lane after its ECO, passes
+* The lane: routed, mended by its ECO and signed off under the release
+  bars (`SIGNOFF PASS pcu_lane: 30 passed`) in the `make signoff` of
+  77eb32b, bit for bit the lane of the runs of 278c272 and full2.
+* The top's ECO meets timing without routing: Vt swaps first, written out
+  and made on the routed database in a session of their own, since
+  incremental global routing had taken the swapped cells' wires and sent
+  every earlier ECO through the router (`flow/scripts/eco.tcl`,
+  `flow/scripts/eco_in_place.tcl`).
+* Every check of our own passes on the top of the `make signoff` of
+  77eb32b: flat timing in every mode, the boundary slack, the scan shift
+  through every assembled chain, MBIST on the assembled netlist, the
+  four-state reset, idle power, the SLVT share, the floorplan check, the
+  SRAM path note and the MBIST map (written again from this run's netlists).
+* full2eco, the rebuild of the top on the same lane after its ECO, passes
   its whole sign-off (`SIGNOFF PASS pcu_top: 31 passed`, from a clone of
-  3f67e63), and every check of our own on it passes: flat timing in every
-  mode, the boundary slack, the scan shift through every assembled chain,
-  MBIST on the assembled netlist, the four-state reset, idle power, the
-  SLVT share and the floorplan check.
+  3f67e63).
 * The top's own clock tree above the builder's leaves, scan hops with
   repeaters from the ports, the global-route estimate fitted per layer to
   sign-off's extraction, lane views with the lane's own OCV, and the top's
   power grid and bumps (`runs/2026-12-25-top-tree-and-grid.rst`).
-* Flat timing counts the top's port budgets from the top's registers, as
-  the top's sign-off does; it had taken the mean of every register of the
-  design, 64.4 ps later at SS, and missed setup by 69.2 ps.
 
 Open (each miss of a check stands in `signoff/pending`):
 
-* The top is not signed off by a `make signoff` from a clean checkout. In
-  the run of 278c272 the top's ECO stopped on DRT-1231 at lane 2's
-  `stream_counts[23]` pin in its first optimization iteration, with the
-  hold repair's 5 ps margin (5 hold buffers), with no margin (no hold
-  buffers) and with every cell and net at the lane pins held (151
-  resizes). The router's retry releases the wires around the failing
-  cell, and a lane pin has none, so each retry met the same pin. The
-  routed top before the ECO misses setup by 34.5 ps at SS.
-* CI takes 23.7 minutes from a fresh clone under load, against the 20
-  aimed at (below).
+* The top of the `make signoff` of 77eb32b fails routing and DRC at one
+  spot, a router patch on `net8825` 12 nm from a VSS via on M4. Routing
+  that net again fails: every routing pass over this top, even with one
+  net released and every other net fixed, stops on DRT-1231 at lane 2's
+  `stream_counts[23]` in its first repair iteration, and at
+  `stream_frame_start` when that pin is lifted. The cause inside the
+  router is not found.
+* CI's run of 2c10a4a passed in 19.0 minutes (1,138 s), inside the 20
+  aimed at, but from a fresh clone here under load it took 23.7 minutes
+  (below), so the margin is thin.
 * The lane pins spread 21.2 ps at SS and 32.8 ps at FF on the full2eco top,
   against the plan's 20 ps. Flat timing and the boundary slack pass with it.
 * The port registers' branch is set by the estimate 25 ps after the other
@@ -106,8 +111,9 @@ Open (each miss of a check stands in `signoff/pending`):
 * The lane's timing views are written in `func`, where `scan_en` is held
   at 0, so the top's timing with the views has no arc on `scan_en` into
   the lanes in `shift`. Only flat timing times that path.
-* Release 1.0 is not made: `signoff run --release` has run on the lane
-  only, and the tag `v1.0` is not set.
+* Release 1.0 is not made and the tag `v1.0` is not set, since the top
+  of the last `make signoff` is not signed off. That run held both levels
+  to the release bars; the lane passed them.
 * Two control mutants survive the top's bench, and the mutants check passes
   its bar with them (18 of 20 control mutants caught, where 14 are needed). Neither
   shows at any port under the stimulus that the interface specification
@@ -179,8 +185,9 @@ it passed in 23.7 minutes under `nice -n 10`, while a lane detailed route of
 8 threads ran beside it (load average 13.5). The top's function groups set
 the time: its bench and coverage builds took 9 minutes under that load, its
 mutant build 7 more after them and its mutant runs another 7. The flow ended
-at 21.4 minutes. This is still over the 20 minutes aimed at (the earlier CI
-took 32). Each bench build is mostly one C++ file of 10 MB, the testbench's
+at 21.4 minutes. CI's own run of 2c10a4a, on a machine of its own, passed
+in 19.0 minutes (1,138 s), inside the 20 aimed at (the earlier CI took 32).
+Each bench build is mostly one C++ file of 10 MB, the testbench's
 main process with every task inlined into it (`tap_step` about a thousand
 times), which compiles on one thread. Other targets:
 
@@ -190,7 +197,7 @@ times), which compiles on one thread. Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make lane-place`, `make top-place` | the ORFS flow of a level through placement; the top reads the placed lane's views |
 | `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS; from the tree on the top reads the routed lane's views |
-| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again |
+| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again; the top's Vt swaps alone are made in place, without routing |
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
@@ -198,7 +205,7 @@ times), which compiles on one thread. Other targets:
 | `make check-floorplan` | utilisation, outline, channels, macros, pins, layers and chains of both placed levels |
 | `make boundary-slack` | slack on both sides of the lane boundary per port group and mode, on sign-off's parasitics of each level, into the table in `doc/budgets.rst` |
 | `make own-checks` | flat timing, SLVT share, idle power, the four-state reset simulation and MBIST on the assembled netlist, on the final netlists (`PLACED=1` for the placed ones) |
-| `make signoff` | both levels from a clean checkout to GDS with their ECOs; the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check, SRAM path note and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
+| `make signoff` | both levels from a clean checkout to GDS with their ECOs (`SIGNOFF_FLAGS=--release` for the release bars); the lane's `signoff run` as soon as the lane is done, then the top's beside the floorplan check, scan map and simulation, MBIST map check, SRAM path note and our own checks; the top's ECO has 90 minutes, and the routed top is judged as it stood if it fails; the hand-off views last |
 | `make views` | the hand-off views of both levels in `build/views/` (below) |
 | `make smoke` | the lane and top smoke benches |
 
