@@ -263,8 +263,8 @@ the boundary slack, the clock report, the scan shift simulation through
 every assembled chain, MBIST on the assembled netlist, the four-state
 reset simulation, idle power (4.7%), the SLVT share, the SRAM path note,
 the MBIST map check and ``make views``. On full2eco at 3f67e63 the same
-checks had passed, and the boundary slack in ``budgets.rst`` and the clock
-arrivals above come from there.
+checks had passed, and the clock arrivals above come from there. The
+boundary slack in ``budgets.rst`` is that of the run of 77eb32b.
 
 Not checked at all:
 

@@ -169,10 +169,18 @@ What was run and what was not
   unknown in 62,127 samples, idle power is 4.7% of full load, the SLVT
   share is 18.6% in the lane, 16.5% in the top and 18.5% in all, and the
   SRAM path note finds every macro in both groups.
+* The boundary slack passes on both sides of every lane port group in
+  every mode, and the clock report puts the six lane ``clk`` pins within
+  6.2 ps of each other at SS and 28.1 ps at FF (plan: 20 ps), the port
+  registers' branch at a mean of 628.8 ps at SS against 639.9 to 648.9 ps
+  for the other ``clk`` branches. ``make views`` wrote both levels' views
+  with their MANIFEST.
 * The MBIST map check failed: 6 rows of ``doc/mbist_map.rst`` name the
   start nets of full2eco's netlist (``net4095`` where this netlist has
   ``net4077``). The map was then written again from this run's netlists
   (``make mbist-map``), and the check passes on them.
+* ``make signoff`` ran from 15:39 to 19:44 UTC (4 h 5 min) and exited
+  with an error for the top's sign-off and the MBIST map check.
 * The reroute trials above ran on a copy of the database with the
   router's Tcl commands, not through a committed stage, and were not
   signed off.

@@ -102,12 +102,14 @@ Open (each miss of a check stands in `signoff/pending`):
 * CI's run of 2c10a4a passed in 19.0 minutes (1,138 s), inside the 20
   aimed at, but from a fresh clone here under load it took 23.7 minutes
   (below), so the margin is thin.
-* The lane pins spread 21.2 ps at SS and 32.8 ps at FF on the full2eco top,
-  against the plan's 20 ps. Flat timing and the boundary slack pass with it.
+* The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the top of the
+  `make signoff` of 77eb32b (21.2 and 32.8 ps on full2eco), against the
+  plan's 20 ps. Flat timing and the boundary slack pass with it.
 * The port registers' branch is set by the estimate 25 ps after the other
-  registers, from the first rebuild's correlation, which the second
-  rebuild did not repeat (there it landed 14 ps late at SS and 27 ps late
-  at FF, inside the 46 ps window). The setting rests on two runs.
+  registers, from the first rebuild's correlation. In the three runs since,
+  it landed 14 ps late (second rebuild) and, on the top of 77eb32b, 11 to
+  20 ps early at SS against the other branches' means, always inside the
+  46 ps window (22.4 ps from the mean at worst in that run).
 * The lane's timing views are written in `func`, where `scan_en` is held
   at 0, so the top's timing with the views has no arc on `scan_en` into
   the lanes in `shift`. Only flat timing times that path.
