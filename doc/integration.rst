@@ -159,7 +159,7 @@ reset          minimum length                    alone, it
 ``rst_n``      131 ``clk`` cycles, with ``clk``  clears the ``clk`` logic, and then each lane
                and ``ta_tck`` running            clears its memories in 256 cycles. A running
                                                  MBIST is aborted, and the fail bits are kept.
-``ta_trst_n``  low across one rising edge of      returns the TAP to Test-Logic-Reset with
+``ta_trst_n``  low across one rising edge of     returns the TAP to Test-Logic-Reset with
                ``ta_tck`` (the testbench holds   ``IDCODE`` and clears ``MBIST_RESULT``. A
                it across 1 to 3 edges)           running MBIST completes, but its result is not
                                                  copied.

@@ -139,9 +139,15 @@ trial                                                   0th iteration         th
 =====================================================  ====================  ===================================================
 ``net8825`` without wires, every guide kept             18 violations         DRT-1231 at lane 2 ``stream_counts[23]``
 other nets fixed, their guides removed (69 guides)      22 violations         DRT-1231 at lane 2 ``stream_counts[23]``
-the same, ``-droute_end_iter 0``                        22 violations         stops; ``net8825`` shorts to 6 nets on M2 and M3
+the same, ``-droute_end_iter 0``                        22 violations         stops; ``net8825`` shorts 4 nets on M2 and M3
 the same, lane 2 ``stream_counts[23]`` disconnected     24 violations         DRT-1231 at lane 2 ``stream_frame_start``
 =====================================================  ====================  ===================================================
+
+A fifth trial cleared every signal wire of the same top and routed it
+from the guides, as the route stage does. It met no DRT-1231 and ended
+with 0 violations after 35 min at 7 threads, but it drew the same patch
+on ``net8825`` at the same place, since the router repeats its result
+exactly from the same guides.
 
 So the router fails in its first repair iteration on this routed top with
 no cell changed, with the lane pin's net fixed and without guides, and on
@@ -150,10 +156,13 @@ lanes 0 and 1, and its stream pins are 24 nm M5 stubs on its south edge
 (y = 174.42 um), near the spine's east end where both the M4 spot and the
 router's other markers lie. The router's checker also reports markers of
 single nets on M3 there (line-end keep-out of ``net5235`` at 510.73,
-173.13 um) that sign-off does not count, and those are what bring the
-repair iteration into lane 2's pins. The cause inside the router is not
+173.13 um) that sign-off does not count, and these are the likely reason
+that the repair iteration reaches lane 2's pins. The cause inside the router is not
 found, and any ECO that must route at this top fails on it, as the
-fourth run's did.
+fourth run's did. Routing the whole top again from its guides passes the
+router but repeats the patch, so the fix has to change what the router is
+given at that spot: the net's guide, a blockage beside the VSS via stack,
+or the via stack itself.
 
 What was run and what was not
 -----------------------------
@@ -183,4 +192,5 @@ What was run and what was not
   with an error for the top's sign-off and the MBIST map check.
 * The reroute trials above ran on a copy of the database with the
   router's Tcl commands, not through a committed stage, and were not
-  signed off.
+  signed off; the router's checker on a window around the spot was the
+  only check made on their results.

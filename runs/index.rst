@@ -50,7 +50,7 @@ make signoff, top           278c272   pcu_top    GDS           -34.5     -692.0 
 make signoff, top ECO x3    3f67e63   pcu_top    ECO route     --        --        --        --        --     --
 make signoff, lane          77eb32b   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
 make signoff, top           77eb32b   pcu_top    GDS, ECO      +5.0      0         +1.9      0         2      --
-reroute of net8825 x4       77eb32b   pcu_top    ECO route     --        --        --        --        --     --
+reroute of net8825 x5       77eb32b   pcu_top    ECO route     --        --        --        --        --     --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -72,7 +72,7 @@ Records:
 * ``2026-12-24-third-clean-signoff.rst``: the third ``make signoff``, the lane's first SIGNOFF PASS, the top's ECO that finished, its under-sized slew buffers, and the estimate against extraction at the top.
 * ``2026-12-25-top-tree-and-grid.rst``: the top's own clock tree above the leaves, scan hops, the estimate calibrated per layer, the lane views with their OCV, the top grid and bumps, and two rebuilds of the top, the second with a whole sign-off after its ECO.
 * ``2026-12-25-fourth-clean-signoff.rst``: the fourth ``make signoff``, the lane's SIGNOFF PASS and ``--release``, the top's ECO stopped by DRT-1231 at a lane pin three times, the sign-off of full2eco, and flat timing's port reference.
-* ``2026-12-25-fifth-clean-signoff.rst``: the top's ECO made in place by Vt swaps, the fifth ``make signoff`` under the release bars with the lane's SIGNOFF PASS and the top failing routing and DRC at one router patch, and four trials to route that net again, each stopped by DRT-1231 at lane 2's pins.
+* ``2026-12-25-fifth-clean-signoff.rst``: the top's ECO made in place by Vt swaps, the fifth ``make signoff`` under the release bars with the lane's SIGNOFF PASS and the top failing routing and DRC at one router patch, four trials to route that net again, each stopped by DRT-1231 at lane 2's pins, and a whole reroute from the guides that repeats the patch.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

@@ -97,8 +97,10 @@ Open (each miss of a check stands in `signoff/pending`):
   that net again fails: every routing pass over this top, even with one
   net released and every other net fixed, stops on DRT-1231 at lane 2's
   `stream_counts[23]` in its first repair iteration, and at
-  `stream_frame_start` when that pin is lifted. The cause inside the
-  router is not found.
+  `stream_frame_start` when that pin is lifted. Routing the whole top
+  again from its guides passes the router but draws the same patch, so
+  the fix must change the router's input at that spot. The cause of
+  DRT-1231 is not found.
 * CI's run of 2c10a4a passed in 19.0 minutes (1,138 s), inside the 20
   aimed at, but from a fresh clone here under load it took 23.7 minutes
   (below), so the margin is thin.
