@@ -27,9 +27,10 @@ ECO now meets setup with 140 Vt swaps made in place, without routing. The
 top passes 29 checks and every check of our own, but routing and DRC both
 flag one spot, where a patch that the router added to `net8825` after its
 last check lies 12 nm from a VSS via on M4 (`SIGNOFF FAIL pcu_top: 29
-passed; failed: routing, drc`). Moving that line end means routing again,
-and every routing pass over this top stops on DRT-1231 at lane 2's pins in
-its first repair iteration. The only top with `SIGNOFF PASS` is still
+passed; failed: routing, drc`). Moving that line end means routing again.
+Every routing pass that keeps this top's wires stops on DRT-1231 at lane
+2's pins in its first repair iteration, and a pass from the guides alone
+draws the same patch again. The only top with `SIGNOFF PASS` is still
 full2eco, an earlier rebuild on the same lane (`SIGNOFF PASS pcu_top: 31
 passed`, from a clone of 3f67e63), which `make` does not rebuild from this
 checkout.
@@ -94,8 +95,9 @@ Open (each miss of a check stands in `signoff/pending`):
 
 * The top of the `make signoff` of 77eb32b fails routing and DRC at one
   spot, a router patch on `net8825` 12 nm from a VSS via on M4. Routing
-  that net again fails: every routing pass over this top, even with one
-  net released and every other net fixed, stops on DRT-1231 at lane 2's
+  that net again fails: every routing pass that keeps this top's wires,
+  even with one net released and every other net fixed, stops on DRT-1231
+  at lane 2's
   `stream_counts[23]` in its first repair iteration, and at
   `stream_frame_start` when that pin is lifted. Routing the whole top
   again from its guides passes the router but draws the same patch, so
