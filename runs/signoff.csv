@@ -28,11 +28,11 @@ pcu_top,core_area_um2,224905
 pcu_top,die_area_um2,227084
 pcu_top,excepted_endpoints,1104
 pcu_top,exceptions,6
-pcu_top,hold_slack_ns,0.004451
+pcu_top,hold_slack_ns,0.001915
 pcu_top,max_delays_ns,0.919
 pcu_top,period_ns,0.919
 pcu_top,power_mw,437.234
-pcu_top,setup_slack_ns,0.002097
+pcu_top,setup_slack_ns,0.005046
 pcu_top,synth_cells,17122
 pcu_top,timed_endpoints,27309
-pcu_top,wire_length_um,298182
+pcu_top,wire_length_um,299754
