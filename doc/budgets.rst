@@ -93,10 +93,9 @@ the worst of the six lanes. A group is named as in the lane's RTL
 (``stream_counts`` holds all 24 bits).
 
 The tables are generated into ``boundary_slack.rst`` and included here.
-Run full2eco is the rebuilt top (experiment full2, scripts of e1dfce0)
-after its ECO, on the lane of the ``make signoff`` of f179e8d, each with the
-parasitics of its own whole sign-off run. ``make signoff`` writes the
-tables again from its own databases.
+They come from the release run, the ``make signoff`` of 7e44df7, each level
+with the parasitics of its own sign-off. ``make signoff`` writes the tables
+again from its own databases.
 
 .. include:: boundary_slack.rst
 
@@ -105,7 +104,7 @@ A dash marks a group that the constraints leave without a path:
 ``scan_out`` has a setup false path there, because the chains carry nothing
 outside shift.
 
-In full2eco every lane input keeps at least 143.6 ps of its 459.5 ps and
+In the release run every lane input keeps at least 143.6 ps of its 459.5 ps and
 every output at least 199.2 ps. The lane's part of an input path is mostly
 hold buffers (six ``BUFx2`` after ``cfg_data[43]``, 177 ps at SS), which a
 minimum delay of 0 from the reference register needs against the 5% OCV on
@@ -115,7 +114,7 @@ its half, by about 10 to 28 ps, and the lane's spare covers it. ``rst_n``
 is the reset fan-out from ``lane_reset_n``, and ``scan_in`` in ``func`` is
 the hop from the top's own ``scan_in`` port with its 40% input delay. Hold
 is the closer margin: 2.4 ps at the lane's ``scan_in`` (into ``clk_en_q``,
-the first flop of chain 10), 3.9 ps at its ``clk_en``, and 4.5 ps over the
+the first flop of chain 10), 3.9 ps at its ``clk_en``, and 1.9 ps over the
 whole path into lane 2's ``stream_counts``.
 
 In ``shift`` the script moves the SDC's case on ``scan_en`` to the scan

@@ -9,12 +9,10 @@ What the ports do is specified in ``interface.rst``. This note gives what
 the chip needs beyond that to place, power, clock, reset and test the
 block.
 
-Most figures below come from run full2eco: the top of experiment full2
-(scripts of e1dfce0) after its ECO, on the lane of the ``make signoff`` of
-f179e8d, with the parasitics that sign-off extracted from each. That is
-still the only top with a whole sign-off that passes. The ``make signoff``
-of 77eb32b built the same lane and a top from the same floorplan scripts,
-and where its figures are given, the run is named.
+The figures below come from the release run, the ``make signoff`` of
+7e44df7 and the sign-off of its build at ac738ac
+(``runs/2026-12-25-sixth-signoff.rst``), with the parasitics that
+sign-off extracted from each level, unless another run is named.
 
 Outline and layers
 ------------------
@@ -22,7 +20,7 @@ Outline and layers
 The block is a rectangle of 673.92 x 336.96 um (0.227 mm2) with its origin
 at the lower left corner, and its core lies 1.08 um inside the edge. The
 specification asks for a 2:1 rectangle, and ``signoff/pcu_top.limits.toml``
-holds the area to at most 227,100 um2 (227,080 um2 in full2eco). The
+holds the area to at most 227,100 um2 (227,084 um2 in the release run). The
 derivation is in the floorplan section of ``plan.rst``.
 
 The block's signals are routed on M1 to M7, and the lanes use M1 to M6.
@@ -39,7 +37,7 @@ Pins
 Every signal pin lies on the die edge. The M7 pins are 0.032 x 0.256 um,
 the M4 pins 0.240 x 0.024 um. Positions are pin centres in um, bit 0 first,
 as placed by ``flow/scripts/top_floorplan.py`` and read back from the
-full2eco database.
+final database.
 
 ==========================================  =====  =====  =====================  =====
 pins                                        edge   layer  position               pitch
@@ -94,15 +92,14 @@ analysis.
 =====  ======  ==========================  ===================================
 level  share   measured                    run
 =====  ======  ==========================  ===================================
-lane   1.0%    0.88%                       ``make signoff`` of 77eb32b
-top    2.0%    0.78% VDD, 1.36% VSS        full2eco
-top    2.0%    0.78% VDD, 1.16% VSS        ``make signoff`` of 77eb32b
+lane   1.0%    0.88%                       ``make signoff`` of 7e44df7
+top    2.0%    0.78% VDD, 1.16% VSS        sign-off at ac738ac, build 7e44df7
 =====  ======  ==========================  ===================================
 
 At full rate each lane draws 100.7 mA from each rail (70.49 mW in its own
 sign-off run), and the whole block 626 mA (plan, clock and power section).
-Sign-off's power check gives 437.3 mW for the block in full2eco, from the
-full-load workload without glitch power.
+Sign-off's power check gives 437.2 mW for the block in the release run,
+from the full-load workload without glitch power.
 
 Clock
 -----
@@ -111,17 +108,16 @@ Clock
 with a ``BUFx4`` and take no source latency, so the figures below count
 from the pin. The top's tree reaches the six lane ``clk`` pins and the
 top's own registers, and each lane's tree starts at its entry gate beside
-its pin. Clock arrival in ps, by ``make clock-report`` on full2 after its
-ECO with sign-off's extraction (latest at SS, earliest at FF), and by
-``scripts/boundary_slack.py`` on full2eco (mean midway between early and
-late):
+its pin. Clock arrival in ps, by ``make clock-report`` on the release run
+with sign-off's extraction, and by ``scripts/boundary_slack.py`` on the
+same run (mean midway between early and late):
 
 ============================================  ==============  ==============
 sinks                                         SS              FF
 ============================================  ==============  ==============
-top registers, mean of each branch            638.9 to 659.7  337.9 to 366.7
-lane ``clk`` pins                             256.8 to 278.0  mean 155.2
-top registers, mean (midway)                  600.7           365.3
+top registers, mean of each branch            628.8 to 648.9  341.0 to 344.5
+lane ``clk`` pins                             271.4 to 277.6  mean 159.1
+top registers, mean (midway)                  600.9           368.1
 lane registers from the lane's pin (midway)   429.1           256.7
 ============================================  ==============  ==============
 
@@ -132,8 +128,8 @@ Port budgets count from the clock's mean arrival at the level's own
 registers (``at_mean_arrival`` in the SDC), not from the pin, so the
 insertion delay is not charged to the ports. For example, ``sensor_data``
 may change up to 415 ps after the clock edge reaches that mean, which at
-SS is 600.7 + 415 = 1,015.7 ps after the edge at the ``clk`` pin, and not
-before the mean itself, 365.3 ps after the edge at FF. A sensor interface
+SS is 600.9 + 415 = 1,015.9 ps after the edge at the ``clk`` pin, and not
+before the mean itself, 368.1 ps after the edge at FF. A sensor interface
 whose registers sit on a tree with about the same insertion therefore sees
 the specification's 415 ps directly. The records likewise leave for a
 capture register that needs at most 370 ps before the next edge at that
@@ -142,7 +138,7 @@ the top's registers too, not from the mean of every register of the
 design, which lies 64.4 ps later at SS because of the lanes' trees.
 
 ``ta_tck`` enters on the west edge and is asynchronous to ``clk``. Its
-registers' mean lies 485.5 ps after the pin at SS and 309.7 ps at FF, and
+registers' mean lies 505.2 ps after the pin at SS and 322.4 ps at FF, and
 the test access ports count from it with 25% of the 40 ns period. In
 ``shift`` the ``clk`` pin runs at 100 MHz, and the scan ports have 40% of
 that period.
@@ -248,23 +244,21 @@ an estimate.
 What was run
 ------------
 
-The lane passed its whole sign-off under the release bars (SIGNOFF PASS,
-30 checks) in the ``make signoff`` of 77eb32b, bit for bit the lane of the
-runs of 278c272 and full2. That run's top passed 29 checks and failed
-routing and DRC at one spot, a patch that the router added to a
-``scan_en`` net next to a VSS via on M4, which no ECO could route again
-(``runs/2026-12-25-fifth-clean-signoff.rst``). The top with a whole
-sign-off that passes is full2eco, from a clone of 3f67e63: ``SIGNOFF PASS
-pcu_top: 31 passed``.
+Both levels were built by the ``make signoff`` of 7e44df7, and the lane
+passed its whole sign-off under the release bars there. From a clean clone
+of ac738ac, which drops two stale rows from ``signoff/pending`` and changes
+nothing that the flow reads, both levels passed again on that build:
+``SIGNOFF PASS pcu_lane: 30 passed`` and ``SIGNOFF PASS pcu_top: 31
+passed``. The lane is bit for bit the lane of the runs of 278c272 and
+77eb32b.
 
-On the top of the ``make signoff`` of 77eb32b we ran flat timing (met in
+The same run made our own checks on its databases: flat timing (met in
 every mode, setup +5.0 ps at SS, hold +2.9 ps at SS and +2.0 ps at FF),
 the boundary slack, the clock report, the scan shift simulation through
-every assembled chain, MBIST on the assembled netlist, the four-state
-reset simulation, idle power (4.7%), the SLVT share, the SRAM path note,
-the MBIST map check and ``make views``. On full2eco at 3f67e63 the same
-checks had passed, and the clock arrivals above come from there. The
-boundary slack in ``budgets.rst`` is that of the run of 77eb32b.
+every assembled chain, MBIST on the assembled netlist, the four-state reset
+simulation, idle power (4.7%), the SLVT share, the SRAM path note, the
+MBIST map check and ``make views``. The boundary slack in ``budgets.rst``
+is that of this run.
 
 Not checked at all:
 

@@ -13,45 +13,42 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top of the last `make signoff` (77eb32b), after its ECO: six
-lanes, drawn as their abstracts, in two rows on either side of the spine,
-the sensor stream entering on the north edge and the records leaving on
-the south edge, on M7 over the lanes.*
+*The routed top of the release run (`make signoff` of 7e44df7): six lanes,
+drawn as their abstracts, in two rows on either side of the spine, the
+sensor stream entering on the north edge and the records leaving on the
+south edge, on M7 over the lanes.*
 
-**Status: not signed off as one build.** The RTL is frozen at 8b05452. The
-last `make signoff` ran from a fresh clone of 77eb32b beside the lock, with
-the release bars (`SIGNOFF_FLAGS=--release`;
-`runs/2026-12-25-fifth-clean-signoff.rst`). Its lane gives `SIGNOFF PASS
-pcu_lane: 30 passed`. Its top is finished for the first time by `make`: the
-ECO now meets setup with 140 Vt swaps made in place, without routing. The
-top passes 29 checks and every check of our own, but routing and DRC both
-flag one spot, where a patch that the router added to `net8825` after its
-last check lies 12 nm from a VSS via on M4 (`SIGNOFF FAIL pcu_top: 29
-passed; failed: routing, drc`). Moving that line end means routing again.
-Every routing pass that keeps this top's wires stops on DRT-1231 at lane
-2's pins in its first repair iteration, and a pass from the guides alone
-draws the same patch again. The only top with `SIGNOFF PASS` is still
-full2eco, an earlier rebuild on the same lane (`SIGNOFF PASS pcu_top: 31
-passed`, from a clone of 3f67e63), which `make` does not rebuild from this
-checkout.
+**Status: signed off, release 1.0.** The RTL is frozen at 8b05452. Both
+levels were built by `make signoff SIGNOFF_FLAGS=--release` from a fresh
+clone of 7e44df7 beside the lock, with an empty `build/`, and the lane
+passed its sign-off there (`SIGNOFF PASS pcu_lane: 30 passed`). That run
+gave no verdict on the top, because a stray earlier start had left files
+in the top's sign-off folder, and 7e44df7 still listed the two checks that
+its wire edit cleared as pending, which fails them. ac738ac drops those
+rows and changes nothing that the flow reads. From a fresh clone of it, on
+the build of 7e44df7, both levels pass under the release bars:
+`SIGNOFF PASS pcu_top: 31 passed` and `SIGNOFF PASS pcu_lane: 30 passed`
+(`runs/2026-12-25-sixth-signoff.rst`). Every check of our own passes on
+that build. The release note is `doc/release.rst`, and the tag `v1.0`
+marks it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 77eb32b |
-| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 77eb32b |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 77eb32b |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 77eb32b |
-| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 77eb32b |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 77eb32b |
-| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 77eb32b |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 77eb32b |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 46.5 minutes) | `make signoff` of 77eb32b |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 77eb32b |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 77eb32b |
-| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 77eb32b |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 77eb32b |
-| routing and DRC | no violation | lane none; top one spot at (491.35, 164.14) um: M4 spacing and line-end keep-out in the routing check, M4.S.1 twice in DRC | `make signoff` of 77eb32b |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks, under the release bars; top: SIGNOFF FAIL, 29 passed, failed routing and drc; full2eco: SIGNOFF PASS, 31 checks | `make signoff` of 77eb32b; full2eco at 3f67e63 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 7e44df7; top's sign-off at ac738ac |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 7e44df7 |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 7e44df7 |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 7e44df7 |
+| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 7e44df7 |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 7e44df7 |
+| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 7e44df7 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 7e44df7 |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 44.2 minutes) | `make signoff` of 7e44df7 |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 7e44df7 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 7e44df7; top's sign-off at ac738ac |
+| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 7e44df7 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 7e44df7; top's sign-off at ac738ac |
+| routing and DRC | no violation | none at either level | `make signoff` of 7e44df7; top's sign-off at ac738ac |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `signoff run --release` at ac738ac on the build of 7e44df7 |
 
 ## What is closed and what is open
 
@@ -70,56 +67,33 @@ Closed:
   connection map traced from the final netlists (`doc/mbist_map.rst`), the
   functional SRAM path note (`doc/sram_paths.rst`), the integration notes
   (`doc/integration.rst`), and the hand-off views (`make views`).
-* The lane: routed, mended by its ECO and signed off under the release
-  bars (`SIGNOFF PASS pcu_lane: 30 passed`) in the `make signoff` of
-  77eb32b, bit for bit the lane of the runs of 278c272 and full2.
-* The top's ECO meets timing without routing: Vt swaps first, written out
-  and made on the routed database in a session of their own, since
-  incremental global routing had taken the swapped cells' wires and sent
-  every earlier ECO through the router (`flow/scripts/eco.tcl`,
-  `flow/scripts/eco_in_place.tcl`).
-* Every check of our own passes on the top of the `make signoff` of
-  77eb32b: flat timing in every mode, the boundary slack, the scan shift
-  through every assembled chain, MBIST on the assembled netlist, the
-  four-state reset, idle power, the SLVT share, the floorplan check, the
-  SRAM path note and the MBIST map (written again from this run's netlists).
-* full2eco, the rebuild of the top on the same lane after its ECO, passes
-  its whole sign-off (`SIGNOFF PASS pcu_top: 31 passed`, from a clone of
-  3f67e63).
-* The top's own clock tree above the builder's leaves, scan hops with
-  repeaters from the ports, the global-route estimate fitted per layer to
-  sign-off's extraction, lane views with the lane's own OCV, and the top's
-  power grid and bumps (`runs/2026-12-25-top-tree-and-grid.rst`).
+* Both levels routed, mended by their ECOs and signed off under the release
+  bars, on one build from a clean clone. The top's ECO makes its Vt
+  swaps on the routed database without routing, then one scripted wire
+  edit (`flow/pcu_top/wire_eco.toml`) that moves a line end which the
+  router had patched into a VSS via.
+* Every check of our own passes on the release run: flat timing in every
+  mode, the boundary slack, the scan shift through every assembled chain,
+  MBIST on the assembled netlist, the four-state reset, idle power, the
+  SLVT share, the floorplan check, the SRAM path note and the MBIST map.
 
-Open (each miss of a check stands in `signoff/pending`):
+Open:
 
-* The top of the `make signoff` of 77eb32b fails routing and DRC at one
-  spot, a router patch on `net8825` 12 nm from a VSS via on M4. Routing
-  that net again fails: every routing pass that keeps this top's wires,
-  even with one net released and every other net fixed, stops on DRT-1231
-  at lane 2's
-  `stream_counts[23]` in its first repair iteration, and at
-  `stream_frame_start` when that pin is lifted. Routing the whole top
-  again from its guides passes the router but draws the same patch, so
-  the fix must change the router's input at that spot. The cause of
-  DRT-1231 is not found.
-* CI's run of 2c10a4a passed in 19.0 minutes (1,138 s), inside the 20
-  aimed at, but from a fresh clone here under load it took 23.7 minutes
-  (below), so the margin is thin.
-* The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the top of the
-  `make signoff` of 77eb32b (21.2 and 32.8 ps on full2eco), against the
-  plan's 20 ps. Flat timing and the boundary slack pass with it.
+* The cause of DRT-1231 on the routed top is not found. Every routing pass
+  that keeps the top's wires stopped in its first repair iteration on a
+  lane 2 stream pin (`runs/2026-12-25-fifth-clean-signoff.rst`), so a later
+  ECO that needs new wires at the top will meet it. The release run's ECO
+  needs none.
+* The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the released top,
+  against the plan's 20 ps. Flat timing and the boundary slack pass with
+  it.
 * The port registers' branch is set by the estimate 25 ps after the other
-  registers, from the first rebuild's correlation. In the three runs since,
-  it landed 14 ps late (second rebuild) and, on the top of 77eb32b, 11 to
-  20 ps early at SS against the other branches' means, always inside the
-  46 ps window (22.4 ps from the mean at worst in that run).
+  registers, from the first rebuild's correlation. On the released top it
+  landed 11 to 20 ps early at SS against the other branches' means, inside
+  the 46 ps window (22.4 ps from the mean at worst).
 * The lane's timing views are written in `func`, where `scan_en` is held
   at 0, so the top's timing with the views has no arc on `scan_en` into
   the lanes in `shift`. Only flat timing times that path.
-* Release 1.0 is not made and the tag `v1.0` is not set, since the top
-  of the last `make signoff` is not signed off. That run held both levels
-  to the release bars; the lane passed them.
 * Two control mutants survive the top's bench, and the mutants check passes
   its bar with them (18 of 20 control mutants caught, where 14 are needed). Neither
   shows at any port under the stimulus that the interface specification
@@ -147,6 +121,14 @@ Open (each miss of a check stands in `signoff/pending`):
   start that clears them, and a main reset returns the scheduler to idle, so
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
+* No single `make signoff` has yet given both verdicts: the release build
+  is that of 7e44df7, and its top was signed off from ac738ac (above). A
+  `make signoff` of the tag should repeat the build bit for bit, as the
+  fifth and sixth runs did up to the top's ECO.
+* Not checked at all: antennas and device-level LVS (the kit has no rules
+  or deck for them), dynamic IR drop and glitch power, the bank macros'
+  timing at any corner but typical, and scan capture (no ATPG patterns;
+  the chains are checked by shift simulation only).
 * `duplicates` lists about a hundred pairs of similar lines, among them the
   two fakeram models and the state and parameter bank wrappers. They are left
   as they are under the RTL freeze.
@@ -186,15 +168,11 @@ and the flow of both levels through global placement with scan stitched, the
 top on views of the lane that CI placed. The cells of each level are then
 moved onto legal sites, without resizing or detailed placement, for the flow's
 place check, the floorplan check and `signoff run --early`. The parts hold 5,
-7 and 3 threads. From a fresh clone of f099e39 with these targets and an empty HOME
-it passed in 23.7 minutes under `nice -n 10`, while a lane detailed route of
-8 threads ran beside it (load average 13.5). The top's function groups set
-the time: its bench and coverage builds took 9 minutes under that load, its
-mutant build 7 more after them and its mutant runs another 7. The flow ended
-at 21.4 minutes. CI's own run of 2c10a4a, on a machine of its own, passed
-in 19.0 minutes (1,138 s), inside the 20 aimed at (the earlier CI took 32).
-Each bench build is mostly one C++ file of 10 MB, the testbench's
-main process with every task inlined into it (`tap_step` about a thousand
+7 and 3 threads. CI's run of 5d4f271, from a fresh clone with an empty
+HOME, passed in 18.7 minutes (1,124 s), inside the 20 aimed at. The top's
+function groups set the time: its bench, coverage and mutant builds are
+each mostly one C++ file of 10 MB, the testbench's main process with every
+task inlined into it (`tap_step` about a thousand
 times), which compiles on one thread. Other targets:
 
 | target | does |
@@ -203,7 +181,7 @@ times), which compiles on one thread. Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make lane-place`, `make top-place` | the ORFS flow of a level through placement; the top reads the placed lane's views |
 | `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS; from the tree on the top reads the routed lane's views |
-| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again; the top's Vt swaps alone are made in place, without routing |
+| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again; the top's Vt swaps alone are made in place, without routing, followed by the wire edits of `flow/pcu_top/wire_eco.toml` |
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
@@ -226,7 +204,7 @@ into `build/views/pcu_lane/` and `build/views/pcu_top/` from the final
 databases and the sign-off runs in `build/signoff/`, and a `MANIFEST` of each
 file's size and SHA-256. A missing input fails it and is named.
 `LANE_RESULTS`, `TOP_RESULTS`, `LANE_SIGNOFF`, `TOP_SIGNOFF` and `VIEWS` point
-it at other folders. On the full2 top and the signed-off lane it took 2.5
+it at other folders. On the release build it took 2.5
 minutes.
 
 | view | file in `build/views/LEVEL/` | made by |
@@ -249,3 +227,9 @@ back by `write_sdc`: clocks propagated, case analysis on resolved pins, and
 port budgets from one register's clock pin near the mean arrival at every
 corner, with its distance from the mean in the file's header. Times are in ps
 and capacitances in fF.
+
+## Release
+
+Release 1.0 carries the tag `v1.0`. Its note, `doc/release.rst`, gives the
+release run and its verdict lines, the state of each level, where each
+deliverable is and the open items.
