@@ -10,9 +10,8 @@ the chip needs beyond that to place, power, clock, reset and test the
 block.
 
 The figures below come from the release run, the ``make signoff`` of
-7e44df7 and the sign-off of its build at ac738ac
-(``runs/2026-12-25-sixth-signoff.rst``), with the parasitics that
-sign-off extracted from each level, unless another run is named.
+13c3b90 (``runs/2026-12-26-seventh-signoff.rst``), with the parasitics
+that sign-off extracted from each level, unless another run is named.
 
 Outline and layers
 ------------------
@@ -92,8 +91,8 @@ analysis.
 =====  ======  ==========================  ===================================
 level  share   measured                    run
 =====  ======  ==========================  ===================================
-lane   1.0%    0.88%                       ``make signoff`` of 7e44df7
-top    2.0%    0.78% VDD, 1.16% VSS        sign-off at ac738ac, build 7e44df7
+lane   1.0%    0.88%                       ``make signoff`` of 13c3b90
+top    2.0%    0.78% VDD, 1.16% VSS        ``make signoff`` of 13c3b90
 =====  ======  ==========================  ===================================
 
 At full rate each lane draws 100.7 mA from each rail (70.49 mW in its own
@@ -244,13 +243,11 @@ an estimate.
 What was run
 ------------
 
-Both levels were built by the ``make signoff`` of 7e44df7, and the lane
-passed its whole sign-off under the release bars there. From a clean clone
-of ac738ac, which drops two stale rows from ``signoff/pending`` and changes
-nothing that the flow reads, both levels passed again on that build:
-``SIGNOFF PASS pcu_lane: 30 passed`` and ``SIGNOFF PASS pcu_top: 31
-passed``. The lane is bit for bit the lane of the runs of 278c272 and
-77eb32b.
+Both levels were built and signed off by one ``make signoff`` of 13c3b90
+under the release bars: ``SIGNOFF PASS pcu_lane: 30 passed`` and
+``SIGNOFF PASS pcu_top: 31 passed``. The build is bit for bit that of the
+runs of 77eb32b and 7e44df7 up to the top's ECO, and that of 7e44df7
+after it.
 
 The same run made our own checks on its databases: flat timing (met in
 every mode, setup +5.0 ps at SS, hold +2.9 ps at SS and +2.0 ps at FF),

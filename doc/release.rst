@@ -3,25 +3,24 @@ Darlington-PCU release 1.0
 
 Release 1.0 is the pulse classifier block ``pcu_top`` with its six
 ``pcu_lane`` partitions, in ASAP7 at 1.088 GHz (919 ps). The tag ``v1.0``
-marks the commit that carries this note. Its flow inputs are those of
-7e44df7, and it differs from 7e44df7 only in ``signoff/pending``, the
-sign-off record ``runs/signoff.csv``, the documents and the run records,
-so ``make signoff`` at the tag builds the same design.
+marks the release commit, 13c3b90.
 
 Sign-off
 --------
 
-Both levels were built by ``make signoff SIGNOFF_FLAGS=--release`` from a
-fresh clone of 7e44df7 beside the lock, with an empty ``build/``. The lane
-passed its sign-off in that run. The top's stopped at once there, on files
-that an earlier start had left in its folder, and 7e44df7 still listed the
-two checks that its wire edit had cleared as pending, which would have
-failed them. ac738ac drops those rows. From a fresh clone of it beside the
-lock, on the build of 7e44df7, both levels were signed off again with the
-release bars (``runs/2026-12-25-sixth-signoff.rst``)::
+One ``make signoff SIGNOFF_FLAGS=--release`` of the tag, from a fresh
+clone beside the lock with an empty ``build/``, built both levels to GDS
+with their ECOs, signed off both and ran every check of our own
+(``runs/2026-12-26-seventh-signoff.rst``)::
 
-    SIGNOFF PASS pcu_top: 31 passed; not applicable: frozen, antenna, rebuilt
     SIGNOFF PASS pcu_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS pcu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its build is bit for bit that of the sixth run, the ``make signoff`` of
+7e44df7, from which the tag's top was first signed off in a clone of
+ac738ac (``runs/2026-12-25-sixth-signoff.rst``). The tag differs from
+7e44df7 only in ``signoff/pending``, the sign-off record
+``runs/signoff.csv``, the documents and the run records.
 
 ============  ============================================================
 level         state
@@ -90,6 +89,3 @@ items stay open, with the figures of the release run:
   for them), dynamic IR drop and glitch power, the bank macros' timing at
   any corner but typical (every figure on a macro path is an estimate),
   and scan capture (no ATPG patterns).
-* The release was built by one ``make signoff`` of 7e44df7 and signed off
-  from a clean clone of ac738ac on that build. A ``make signoff`` of the
-  tag, which would show both in one run, has not been made.

@@ -55,6 +55,8 @@ wire edit of net8825        7e44df7   pcu_top    GDS, ECO      --        --     
 make signoff, lane          7e44df7   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
 make signoff, top           7e44df7   pcu_top    GDS, ECO      --        --        --        0         --     --
 top signed off at ac738ac   7e44df7   pcu_top    GDS, ECO      +5.0      0         +1.9      0         0      --
+make signoff, lane          13c3b90   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
+make signoff, top           13c3b90   pcu_top    GDS, ECO      +5.0      0         +1.9      0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -78,6 +80,7 @@ Records:
 * ``2026-12-25-fourth-clean-signoff.rst``: the fourth ``make signoff``, the lane's SIGNOFF PASS and ``--release``, the top's ECO stopped by DRT-1231 at a lane pin three times, the sign-off of full2eco, and flat timing's port reference.
 * ``2026-12-25-fifth-clean-signoff.rst``: the top's ECO made in place by Vt swaps, the fifth ``make signoff`` under the release bars with the lane's SIGNOFF PASS and the top failing routing and DRC at one router patch, four trials to route that net again, each stopped by DRT-1231 at lane 2's pins, and a whole reroute from the guides that repeats the patch.
 * ``2026-12-25-sixth-signoff.rst``: the cause of the router's patch on ``net8825``, the scripted wire edit that replaces it, its trial with sign-off's routing and DRC checks, and the sixth ``make signoff``, the release run, in which both levels pass under the release bars.
+* ``2026-12-26-seventh-signoff.rst``: the ``make signoff`` of the release tag, which gives both levels' SIGNOFF PASS in one run on a build bit for bit that of the sixth.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

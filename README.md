@@ -13,42 +13,39 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top of the release run (`make signoff` of 7e44df7): six lanes,
+*The routed top of the release run (`make signoff` of 13c3b90): six lanes,
 drawn as their abstracts, in two rows on either side of the spine, the
 sensor stream entering on the north edge and the records leaving on the
 south edge, on M7 over the lanes.*
 
-**Status: signed off, release 1.0.** The RTL is frozen at 8b05452. Both
-levels were built by `make signoff SIGNOFF_FLAGS=--release` from a fresh
-clone of 7e44df7 beside the lock, with an empty `build/`, and the lane
-passed its sign-off there (`SIGNOFF PASS pcu_lane: 30 passed`). That run
-gave no verdict on the top, because a stray earlier start had left files
-in the top's sign-off folder, and 7e44df7 still listed the two checks that
-its wire edit cleared as pending, which fails them. ac738ac drops those
-rows and changes nothing that the flow reads. From a fresh clone of it, on
-the build of 7e44df7, both levels pass under the release bars:
-`SIGNOFF PASS pcu_top: 31 passed` and `SIGNOFF PASS pcu_lane: 30 passed`
-(`runs/2026-12-25-sixth-signoff.rst`). Every check of our own passes on
-that build. The release note is `doc/release.rst`, and the tag `v1.0`
-marks it.
+**Status: signed off, release 1.0.** The RTL is frozen at 8b05452. One
+`make signoff SIGNOFF_FLAGS=--release` of the release commit 13c3b90
+(tag `v1.0`), from a fresh clone beside the lock with an empty `build/`,
+built both levels to GDS with their ECOs and gave
+`SIGNOFF PASS pcu_lane: 30 passed` and `SIGNOFF PASS pcu_top: 31 passed`
+under the release bars, and every check of our own passed in the same run
+(`runs/2026-12-26-seventh-signoff.rst`). Its build is bit for bit that of
+the sixth run, which the release was first signed off from
+(`runs/2026-12-25-sixth-signoff.rst`). The release note is
+`doc/release.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 7e44df7; top's sign-off at ac738ac |
-| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 7e44df7 |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 7e44df7 |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 7e44df7 |
-| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 7e44df7 |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 7e44df7 |
-| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 7e44df7 |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 7e44df7 |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 44.2 minutes) | `make signoff` of 7e44df7 |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 7e44df7 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 7e44df7; top's sign-off at ac738ac |
-| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 7e44df7 |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 7e44df7; top's sign-off at ac738ac |
-| routing and DRC | no violation | none at either level | `make signoff` of 7e44df7; top's sign-off at ac738ac |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `signoff run --release` at ac738ac on the build of 7e44df7 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 13c3b90 |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 13c3b90 |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 13c3b90 |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 13c3b90 |
+| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 13c3b90 |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 13c3b90 |
+| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 13c3b90 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 13c3b90 |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 51.9 minutes) | `make signoff` of 13c3b90 |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 13c3b90 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 13c3b90 |
+| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 13c3b90 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 13c3b90 |
+| routing and DRC | no violation | none at either level | `make signoff` of 13c3b90 |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 13c3b90 |
 
 ## What is closed and what is open
 
@@ -68,7 +65,7 @@ Closed:
   functional SRAM path note (`doc/sram_paths.rst`), the integration notes
   (`doc/integration.rst`), and the hand-off views (`make views`).
 * Both levels routed, mended by their ECOs and signed off under the release
-  bars, on one build from a clean clone. The top's ECO makes its Vt
+  bars, in one `make signoff` from a clean clone. The top's ECO makes its Vt
   swaps on the routed database without routing, then one scripted wire
   edit (`flow/pcu_top/wire_eco.toml`) that moves a line end which the
   router had patched into a VSS via.
@@ -121,10 +118,6 @@ Open:
   start that clears them, and a main reset returns the scheduler to idle, so
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
-* No single `make signoff` has yet given both verdicts: the release build
-  is that of 7e44df7, and its top was signed off from ac738ac (above). A
-  `make signoff` of the tag should repeat the build bit for bit, as the
-  fifth and sixth runs did up to the top's ECO.
 * Not checked at all: antennas and device-level LVS (the kit has no rules
   or deck for them), dynamic IR drop and glitch power, the bank macros'
   timing at any corner but typical, and scan capture (no ATPG patterns;
