@@ -206,7 +206,9 @@ cycles (9.7 us).
 
 When all lanes are done, ``done`` crosses back; on its synchronised rise the 64
 fail bits are copied into ``MBIST_RESULT``, ``done`` is set and ``running``
-cleared. Fail bit ``8i + 4g + b`` belongs to lane ``i``, bank group ``g`` (0 state,
+cleared. The ``clk`` side drops an earlier run's ``done`` only when the new request
+arrives, so test access takes a rise only after it has seen ``done`` low since the
+start, and an old ``done`` that is still crossing is never taken for the new run's. Fail bit ``8i + 4g + b`` belongs to lane ``i``, bank group ``g`` (0 state,
 1 parameter), bank ``b``. If the main reset flag rises while ``running`` is set
 and before ``done``, ``aborted`` is set and ``running`` cleared. Only
 ``ta_trst_n`` and a new start clear these bits.
@@ -221,7 +223,9 @@ Status snapshot
 
 Loading ``STATUS`` or ``DROPS`` at Update-IR makes the ``clk`` side copy all counters
 into a snapshot register, which Capture-DR then reads two ``ta_tck`` cycles later.
-All counters are 16 bits and stop at their maximum unless stated.
+``rst_n`` leaves the snapshot as it is; a request while ``rst_n`` is low copies the
+cleared counters (``idle`` reads 0). All counters are 16 bits and stop at their
+maximum unless stated.
 
 =========  =======================  ================================================
 bits       counter                  counts

@@ -148,10 +148,7 @@ top-final: top-route
 # global routing once stalled here for 45 minutes on a second round, so the
 # step has 90 minutes, and the routed top stays as it was when it fails.
 # An ECO of Vt swaps alone leaves a list, which eco_in_place.tcl makes on
-# the routed database without routing. The wire edits of
-# flow/pcu_top/wire_eco.toml come last (wire_eco.py): each names the paths
-# it replaces, and the step fails if the routed top does not hold them or
-# the router's rule check finds a marker in the edit's box afterwards.
+# the routed database without routing.
 top-eco: top-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_top.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_top
 	timeout 5400 $(TOP_ORFS) SIGNOFF_MODE=func PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_top/parasitics run \
@@ -160,8 +157,6 @@ top-eco: top-final
 	  $(TOP_ORFS) SIGNOFF_MODE=func run RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/eco_in_place.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_in_place; \
 	fi
-	$(TOP_ORFS) SIGNOFF_MODE=func PCU_WIRE_ECO=$(PCU_ROOT)/flow/pcu_top/wire_eco.toml run \
-	  RUN_SCRIPT=$(PCU_ROOT)/flow/scripts/wire_eco.py RUN_LOG_NAME_STEM=6_wire_eco
 	$(TOP_ORFS) SIGNOFF_MODE=all do-6_report do-gds
 
 # Scan, from the chain maps that the stitcher leaves in each level's results

@@ -128,21 +128,17 @@ module pcu_status #(
     .q   (request_sync)
   );
 
+  // The detector and the snapshot have no reset, so rst_n never changes
+  // the bits that test access may be capturing. A request while rst_n is
+  // low copies the cleared counters.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_last <= 1'b0;
-    end else begin
-      request_last <= request_sync;
-    end
+    request_last <= request_sync;
   end
 
   assign copy = request_sync & ~request_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_snapshot <= '0;
-      drops_snapshot <= '0;
-    end else if (copy) begin
+    if (copy) begin
       status_snapshot <= {idle, dropped_writes, op_errors, crc_errors, frame_errors, wells_last_frame, frames};
       drops_snapshot <= drops_now;
     end

@@ -64,6 +64,7 @@ module pcu_tap (
   logic         refused;
   logic [63:0]  result_fail;
   logic         done_seen;
+  logic         done_armed;
   logic         start_update;
   logic         done_rise;
 
@@ -207,7 +208,7 @@ module pcu_tap (
 
   // MBIST control and result
   assign start_update = (state == UPDATE_DR) & (instruction == MBIST_START) & dr_shift[0];
-  assign done_rise = done_sync & ~done_seen;
+  assign done_rise = done_sync & ~done_seen & done_armed;
 
   // The request is high for one ta_tck cycle rather than toggled, so clearing
   // it with ta_trst_n can never look like a new request on the clk side.
@@ -215,6 +216,7 @@ module pcu_tap (
     if (!tap_reset_n) begin
       mbist_request <= 1'b0;
       done_seen <= 1'b0;
+      done_armed <= 1'b0;
       running <= 1'b0;
       done <= 1'b0;
       aborted <= 1'b0;
@@ -223,6 +225,15 @@ module pcu_tap (
     end else begin
       mbist_request <= start_update & ~in_reset_sync;
       done_seen <= done_sync;
+
+      // The clk side drops an old done only when the request arrives, so at
+      // a start the old level may still be in the synchroniser. A rise counts
+      // once done has been seen low twice after the request pulse.
+      if (start_update & ~in_reset_sync) begin
+        done_armed <= 1'b0;
+      end else if (~mbist_request & ~done_sync & ~done_seen) begin
+        done_armed <= 1'b1;
+      end
 
       if (start_update) begin
         if (in_reset_sync) begin

@@ -24,8 +24,11 @@ FAMILIES = (("AO", "211120", ".lib.gz"), ("INVBUF", "220122", ".lib.gz"), ("OA",
             ("SEQ", "220123", ".lib"), ("SIMPLE", "211120", ".lib.gz"))
 MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib")
 
-FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "crossing_setup", "crossing_hold", "gate_setup", "gate_hold")
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "crossing_setup", "crossing_hold", "gate_setup", "gate_hold",
+           "select_setup", "select_hold")
 JUDGED = ("setup_wns", "hold_wns", "crossing_setup", "crossing_hold", "gate_setup", "gate_hold")
+# The collar select registers launch paths only in mbist, where they are free.
+JUDGED_IN = {"mbist": ("select_setup", "select_hold")}
 
 
 class Failed(Exception):
@@ -179,7 +182,8 @@ def main():
 
     failed = []
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>12} {'hold WNS':>9} {'hold TNS':>10} "
-          f"{'cross setup':>11} {'cross hold':>10} {'gate setup':>10} {'gate hold':>9} {'minutes':>7}")
+          f"{'cross setup':>11} {'cross hold':>10} {'gate setup':>10} {'gate hold':>9} {'select setup':>12} "
+          f"{'select hold':>11} {'minutes':>7}")
     for (mode, corner), outcome in outcomes.items():
         if isinstance(outcome, Failed):
             print(f"{mode:6} {corner:6} FAIL {outcome}")
@@ -188,8 +192,9 @@ def main():
         figures = outcome["figures"]
         shown = ["none" if figures[key] is None else f"{figures[key]:.1f}" for key in FIGURES]
         print(f"{mode:6} {corner:6} {shown[0]:>10} {shown[1]:>12} {shown[2]:>9} {shown[3]:>10} "
-              f"{shown[4]:>11} {shown[5]:>10} {shown[6]:>10} {shown[7]:>9} {outcome['seconds'] / 60:7.1f}")
-        for key in JUDGED:
+              f"{shown[4]:>11} {shown[5]:>10} {shown[6]:>10} {shown[7]:>9} {shown[8]:>12} {shown[9]:>11} "
+              f"{outcome['seconds'] / 60:7.1f}")
+        for key in JUDGED + JUDGED_IN.get(mode, ()):
             if figures[key] is None:
                 failed.append(f"{mode}/{corner}: no path for {key}")
             elif figures[key] < 0:

@@ -191,6 +191,28 @@ report_checks -path_delay min -to $enables -group_path_count [llength $enables] 
 set gate_setup [worst [find_timing_paths -path_delay max -to $enables -group_path_count 1 -sort_by_slack]]
 set gate_hold [worst [find_timing_paths -path_delay min -to $enables -group_path_count 1 -sort_by_slack]]
 
+# Collar select
+# mbist leaves the lanes' collar select registers free, so the paths that
+# they launch into the collars and the read-side capture are timed there.
+set select_setup none
+set select_hold none
+if {$::env(SIGNOFF_MODE) eq "mbist"} {
+    set selects {}
+    foreach cell [all_registers -cells] {
+        if {[string match "*/u_mbist.collar_select*" [get_full_name $cell]]} {
+            lappend selects $cell
+        }
+    }
+    if {[llength $selects] < [llength $lanes]} {
+        error "flat_timing: [llength $selects] collar select registers for [llength $lanes] lanes"
+    }
+    puts "\nCollar select registers, paths that they launch"
+    report_checks -path_delay max -from $selects -group_path_count 1 -digits 1
+    report_checks -path_delay min -from $selects -group_path_count 1 -digits 1
+    set select_setup [worst [find_timing_paths -path_delay max -from $selects -group_path_count 1 -sort_by_slack]]
+    set select_hold [worst [find_timing_paths -path_delay min -from $selects -group_path_count 1 -sort_by_slack]]
+}
+
 # Results
 set results [open $::env(FLAT_RESULTS) w]
 puts $results "lanes [llength $lanes]"
@@ -206,5 +228,7 @@ puts $results "crossing_setup $crossing_setup"
 puts $results "crossing_hold $crossing_hold"
 puts $results "gate_setup $gate_setup"
 puts $results "gate_hold $gate_hold"
+puts $results "select_setup $select_setup"
+puts $results "select_hold $select_hold"
 puts $results "done"
 close $results

@@ -666,13 +666,16 @@ module pcu_tb;
     for (int lane = 0; lane < LANES; lane++) drops[lane] = data[16*lane +: 16];
   endtask
 
-  // A main reset clears the counters and the snapshot with them, so a data scan whose Capture-DR
-  // falls while rst_n is low reads zero.
+  // rst_n leaves the snapshot as it is, so data scans in reset and after it read what the last load
+  // copied. A load while rst_n is low copies the cleared counters.
   task automatic check_snapshot_in_reset(input logic [3:0] code, input int width);
+    logic [127:0] held;
     logic [127:0] data;
     longint       captured;
 
     tap_instruction(code);
+    tap_scan(1'b0, width, '0, held);
+    if (code == IR_STATUS && held == '0) fatal("STATUS reads zero before the reset, so the hold shows nothing");
     fork
       main_reset(400);
       begin
@@ -684,8 +687,25 @@ module pcu_tb;
     if (captured + 50 > main_release_cycle)
       fatal($sformatf("the %b scan captured %0d cycles before the main reset ended, too late", code,
                       main_release_cycle - captured));
+    if (data != held) error($sformatf("instruction %b read %h while rst_n was low, not %h as loaded before it", code,
+                                      data, held));
+    tap_scan(1'b0, width, '0, data);
+    if (data != held) error($sformatf("instruction %b read %h after rst_n, not %h as loaded before it", code, data,
+                                      held));
+
+    fork
+      main_reset(1500);
+      begin
+        repeat (60) @(posedge clk);
+        tap_read(code, width, data);
+        captured = capture_dr_cycle;
+      end
+    join
+    if (captured + 50 > main_release_cycle)
+      fatal($sformatf("the %b load captured %0d cycles before the main reset ended, too late", code,
+                      main_release_cycle - captured));
     // tap_scan leaves the bits above the width at zero.
-    if (data != '0) error($sformatf("instruction %b read %h while rst_n was low, not zero", code, data));
+    if (data != '0) error($sformatf("instruction %b loaded while rst_n was low read %h, not zero", code, data));
   endtask
 
   task automatic check_no_drops(string key);
@@ -1306,6 +1326,8 @@ module pcu_tb;
     logic [127:0] data;
     longint       offset;
     logic         tdo;
+    status_t      first_status;
+    status_t      last_status;
 
     power_on();
 
@@ -1460,6 +1482,52 @@ module pcu_tb;
         error($sformatf("a main reset %0d cycles into a run did not abort it", offset));
       check_probe($sformatf("main reset %0d cycles into a run", offset));
     end
+
+    // Starts while the last run's done crosses back to test access. Each start updates about the
+    // given number of cycles after the one before, when the old done may still be in the TAP's
+    // synchroniser; done may be read only once the new run has had time to end.
+    mbist_start(refused);
+    for (int i = 0; i < int'(value("sweep.restart.count")); i++) begin
+      offset = longint'(value($sformatf("sweep.restart.%0d", i)));
+      tap_instruction(IR_MBIST_START);
+      wait_cycle(mbist_update_cycle + offset - 5 * 44);
+      tap_scan(1'b0, 1, 128'd1, data);
+      offset = update_dr_cycle - mbist_update_cycle;
+      mbist_update_cycle = update_dr_cycle;
+      mbist_result(result);
+      note($sformatf("start %0d cycles after the last: MBIST_RESULT reads %h", offset, result[67:64]));
+      if (result[DONE])
+        error($sformatf("start %0d cycles after the last: MBIST_RESULT reads done %0d cycles after it", offset,
+                        capture_dr_cycle - mbist_update_cycle));
+    end
+    mbist_wait("the last of the close starts", result);
+    check_mbist_pass("the last of the close starts", result);
+
+    // The same after ta_trst_n in mid-run, with the next start just as the orphaned run ends
+    mbist_start(refused);
+    repeat (3000) @(posedge clk);
+    test_reset(2);
+    offset = longint'(value("sweep.restart.0"));
+    tap_instruction(IR_MBIST_START);
+    wait_cycle(mbist_update_cycle + offset - 5 * 44);
+    tap_scan(1'b0, 1, 128'd1, data);
+    offset = update_dr_cycle - mbist_update_cycle;
+    mbist_update_cycle = update_dr_cycle;
+    mbist_result(result);
+    note($sformatf("start %0d cycles after an orphaned one: MBIST_RESULT reads %h", offset, result[67:64]));
+    if (result[DONE])
+      error($sformatf("start %0d cycles after an orphaned one: MBIST_RESULT reads done %0d cycles after it", offset,
+                      capture_dr_cycle - mbist_update_cycle));
+    mbist_wait("the start after an orphaned run", result);
+    check_mbist_pass("the start after an orphaned run", result);
+    read_status(first_status, 67);
+    play("probe");
+    stop_stream();
+    read_status(last_status, 67);
+    if (last_status.frames - first_status.frames != value("status.probe.frames")
+        || last_status.crc_errors - first_status.crc_errors != value("status.probe.crc_errors"))
+      error($sformatf("the probe frame after the close starts adds %0d frames and %0d CRC errors, so the decoder is not running",
+                      last_status.frames - first_status.frames, last_status.crc_errors - first_status.crc_errors));
   endtask
 
   // Pulses longer than 1,024 frames. Every frame is cut by an early frame start, so the next one is
@@ -1611,7 +1679,7 @@ module pcu_tb;
       "idle_wake":       limit_us = 90.0;
       "mbist":           limit_us = 120.0;
       "mbist_faults":    limit_us = 50.0;
-      "resets":          limit_us = 120.0;
+      "resets":          limit_us = 160.0;
       "reset_crossings": limit_us = 1000.0;
       "long_pulses":     limit_us = 600.0;
       "snapshot_hold":   limit_us = 120.0;

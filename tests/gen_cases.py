@@ -987,7 +987,8 @@ def reset_crossings_run(quiet):
     # Both resets in mid-MBIST; the sweeps below also end in a probe after a main reset.
     # Their offsets count clk cycles from the falling TCK edge in Update-DR; the request may also be
     # taken on the next rising edge, about 22 cycles later.
-    offsets = {"main": [0, 1, 2, 3, 23, 24], "both": [1], "test": [23], "done": [10000, 10600]}
+    offsets = {"main": [0, 1, 2, 3, 23, 24], "both": [1], "test": [23], "done": [10000, 10600],
+               "restart": [10500, 10530, 10560, 10590, 10620, 10650]}
     for kind, values in offsets.items():
         case.value(f"sweep.{kind}.count", len(values))
         for i, offset in enumerate(values):

@@ -32,10 +32,12 @@ if {$mode ne "all"} {
 # Collar select
 # Only a flat netlist shows the bank macros; with the lanes as abstracts
 # there is nothing to hold. The collar select register is the one register
-# that reaches every data input of a bank macro. Its value is 0 for the
-# functional inputs and 1 for the MBIST inputs, and the flops have only QN,
-# which carries the inverse.
-if {$mode in {func mbist}} {
+# that reaches every data input of a bank macro. It is 0 outside an MBIST
+# run, so func holds it there (its flops have only QN, which carries the
+# inverse). In mbist it stays free, because it switches in the same edge
+# that loads the first March C- write and the first sweep write, so both mux
+# inputs and the select are timed.
+if {$mode eq "func"} {
     set select_pins {}
     foreach ram [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram_256x*"] {
         set common {}
@@ -64,8 +66,7 @@ if {$mode in {func mbist}} {
     }
     dict for {name select} $select_pins {
         lassign $select pin inverted
-        # Functional inputs in func, MBIST inputs in mbist.
-        set_case_analysis [expr {($mode eq "mbist") ^ $inverted}] $pin
+        set_case_analysis $inverted $pin
     }
 }
 
