@@ -907,7 +907,7 @@ def resets_run(quiet):
     # Test reset alone in mid-traffic
     case.replay("second", "first")
     case.value("reset.second.cycle", 3 * SLOTS + rng.randrange(100, 900))
-    case.gap("second_drain", 400)
+    case.gap("second_drain", 1200)
     case.take_records("second")
     case.take_status("second")
 
