@@ -156,14 +156,15 @@ reset          minimum length                    alone, it
                                                  MBIST is aborted, and the fail bits are kept.
 ``ta_trst_n``  low across one rising edge of     returns the TAP to Test-Logic-Reset with
                ``ta_tck`` (the testbench holds   ``IDCODE`` and clears ``MBIST_RESULT``. A
-               it across 1 to 3 edges)           running MBIST completes, but its result is not
-                                                 copied.
+               it across 1 to 3 edges).          running MBIST completes, but its result is not
+               ``ta_trst_n`` must be low at      copied.
+               power-up, because the TAP has
+               no power-on reset.
 =============  ================================  =================================================
 
-While ``rst_n`` is low, ``rec_valid`` is low from the fourth edge on and
-the stream is ignored. Frame starts in the first 300 cycles after it rises
-are counted as errors. After ``ta_trst_n`` rises, TMS must stay high for
-two ``ta_tck`` rising edges.
+``interface.rst`` (Pulse records, Resets) gives what ``rec_valid``, the
+stream and frame starts do during and after ``rst_n``. After ``ta_trst_n``
+rises, TMS must stay high for two ``ta_tck`` rising edges.
 
 MBIST through test access
 -------------------------
@@ -177,8 +178,8 @@ significant bit first):
 2. Load instruction ``0100`` (``MBIST_START``) and shift a 1 through
    Update-DR. The start is refused while ``clk`` logic is in reset, and
    Capture-DR of the same instruction then reads the refused bit.
-3. Keep ``clk`` at 919 ps and ``ta_tck`` running. The run takes about
-   10,500 ``clk`` cycles (9.7 us, about 240 ``ta_tck`` cycles).
+3. Keep ``clk`` at 919 ps and ``ta_tck`` running. ``interface.rst``
+   (MBIST control) gives the run's length.
 4. Load ``0101`` (``MBIST_RESULT``) and read its 68 bits until done
    (bit 66) is set and running (bit 67) is clear. Bit 64 is refused, bit 65
    aborted.

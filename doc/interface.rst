@@ -52,8 +52,9 @@ Both levels keep a slot counter with the same rules, so they always agree.
   so that a lane init sweep (slots 0 to 255) has ended; one that comes sooner is
   another frame error and restarts the 14 cycles.
 * Without a frame start the slot counter stops at 1087.
-* Frame starts during the 300 cycles after reset are ignored and counted as frame
-  errors, because the lanes are clearing their memories (see Resets).
+* Frame starts in the first 300 cycles after reset are ignored, because the lanes
+  are clearing their memories (Resets gives the exact edges and which are
+  counted).
 
 Frames shorter than 1,088 cycles are legal from slot 1037 on; they lose the
 remaining spare slots.
@@ -101,11 +102,13 @@ Rules where packets meet:
   next frame for every well, provided that frame starts at slot 1088 or the
   stream stops. In slots 1075 to 1087 they are dropped and counted as late
   writes. A write that has not been applied when the next frame starts waits for
-  that frame's drained cycles. Each lane queues at most 16 per-well writes; a
-  write that finds the queue full is lost without a count. This needs frames
-  shorter than 1,088 cycles back to back with per-well writes in most spare
-  slots, so a host that sends per-well writes keeps its frames at full length. Within a lane they are applied in packet order, so two writes
-  to one well end with the later one.
+  that frame's drained cycles. Each lane queues at most 16 per-well writes. A
+  write is lost without a count if 16 writes of its lane are queued at its slot,
+  counting those applied in the two slots before. This needs frames shorter
+  than 1,088 cycles back to back with per-well writes in most spare slots, so a
+  host that sends per-well writes keeps its frames at full length. Within a lane
+  they are applied in packet order, so two writes to one well end with the later
+  one.
 * A per-well write to a lane that received a lane init earlier in the same frame
   is dropped for that lane, whatever its slot. A packet that is dropped for any
   lane counts once. Writes that came before the init in
@@ -115,10 +118,12 @@ Rules where packets meet:
   the later one.
 * The pipeline's write-back never meets a per-well write: per-well writes are
   applied one per cycle, only in cycles with no read and no word between read and
-  write-back (lane slots 1037 to 1087 of a whole frame, or while the slot counter
-  is stopped), and never during a sweep or an MBIST run. A sweep or an MBIST
-  start discards the writes still queued; the sweep overwrites their wells
-  anyway.
+  write-back (every cycle from the 14th after the lane's last well read: lane slot
+  1037 of a whole frame, slot e + 13 after a frame error at slot e up to 1024,
+  every spare slot of a frame in which the lane reads no wells, such as its init
+  frame, and while the slot counter is stopped), and never during a sweep or an
+  MBIST run. A sweep or an MBIST start discards the writes still queued; the
+  sweep overwrites their wells anyway.
 * A lane init in a frame cut short by a frame error is not decoded, because no
   packet is. A pending lane init waits for the next accepted frame start.
 
@@ -144,9 +149,9 @@ Pulse records
 
 ``rec_data``, ``rec_valid`` and ``rec_ready`` are a valid/ready interface: a record
 transfers at a rising edge where both are high. ``rec_valid`` never falls and
-``rec_data`` never changes before the transfer. ``rec_valid`` is low from at most the
-fourth clock edge after ``rst_n`` falls (two synchroniser stages, then the
-registered reset fan-out to the merge).
+``rec_data`` never changes before the transfer. ``rec_valid`` is low after the fourth
+clock edge after ``rst_n`` falls; a record can still transfer at that edge. The four
+edges are two synchroniser stages and the registered reset fan-out to the merge.
 
 =========  ============  ==================================================
 bits       field         meaning
@@ -161,8 +166,10 @@ bits       field         meaning
 =========  ============  ==================================================
 
 Records of one lane leave in the order they were built: by frame, then well, then
-dye. The interleaving of different lanes is free. Under saturation each lane gets
-at least one record in every eight transfers while it has one waiting.
+dye. The interleaving of different lanes is free. A lane with a record waiting
+sees at most eight transfers of other lanes before its own, or nine if the record
+arrived while ``rec_ready`` was low; under saturation it then gets one record in
+every eight transfers.
 
 A record that finds its lane's FIFO full is dropped. The lane reports the number
 dropped in each cycle, and the top adds it to that lane's drop counter. The
@@ -199,17 +206,39 @@ A start request at Update-DR of ``MBIST_START`` is refused while the synchronise
 main reset flag shows ``clk`` logic in reset; ``refused`` is then set and nothing
 starts. Otherwise ``running`` is set, ``done``, ``aborted``, ``refused`` and the
 fail bits are cleared, and the request crosses to ``clk``. The MBIST scheduler
-starts every lane together. Each lane tests bank ``b`` of both groups together for
-``b`` from 0 to 3 with March C- (10 operations an address, 10,240 cycles), then
-clears its memories with a 256-cycle sweep. The whole run takes about 10,500
-cycles (9.7 us).
+starts every lane together. A start request while a run is active starts the run
+again. Each lane tests bank ``b`` of both groups together for ``b`` from 0 to 3
+with March C- (10 operations an address, 10,240 cycles), then clears its
+memories with a 256-cycle sweep.
+
+From the falling ``ta_tck`` edge in Update-DR to ``done`` in ``MBIST_RESULT`` a run
+takes:
+
+==================================================  ==========================
+step                                                length
+==================================================  ==========================
+request to the next rising ``ta_tck`` edge          half a ``ta_tck`` cycle
+request crossing into ``clk``                       2 to 3 ``clk`` cycles
+start wait (lane wake-up) and done collection       16 ``clk`` cycles
+March C-                                            10,240 ``clk`` cycles
+sweep                                               256 ``clk`` cycles
+done crossing to the ``ta_tck`` edge that sets it   2 to 3 ``ta_tck`` cycles
+whole run                                           10,514 to 10,515 ``clk``
+                                                    cycles and 2.5 to 3.5
+                                                    ``ta_tck`` cycles
+==================================================  ==========================
+
+With ``clk`` at 919 ps and ``ta_tck`` at 40 ns that is 10,623 to 10,667 ``clk``
+cycles (9.76 to 9.80 us, 244 to 245 ``ta_tck`` cycles). A request in the first
+300 cycles after ``rst_n`` rises also waits for that window to end.
 
 When all lanes are done, ``done`` crosses back; on its synchronised rise the 64
 fail bits are copied into ``MBIST_RESULT``, ``done`` is set and ``running``
 cleared. The ``clk`` side drops an earlier run's ``done`` only when the new request
 arrives, so test access takes a rise only after it has seen ``done`` low since the
-start, and an old ``done`` that is still crossing is never taken for the new run's. Fail bit ``8i + 4g + b`` belongs to lane ``i``, bank group ``g`` (0 state,
-1 parameter), bank ``b``. If the main reset flag rises while ``running`` is set
+start, and an old ``done`` that is still crossing is never taken for the new run's.
+Fail bit ``8i + 4g + b`` belongs to lane ``i``, bank group ``g`` (0 state, 1
+parameter), bank ``b``. If the main reset flag rises while ``running`` is set
 and before ``done``, ``aborted`` is set and ``running`` cleared. Only
 ``ta_trst_n`` and a new start clear these bits.
 
@@ -243,10 +272,12 @@ bits       counter                  counts
 Idle and wake
 -------------
 
-The stream counts as stopped when no frame start has arrived for 4 x 1,088 cycles.
-Idle control then clears every lane's clock enable and gates the top's own
-clocks, but only while no MBIST run and no reset sweep is active, no
-configuration write is pending and the whole record path is empty (every lane's
+The stream counts as stopped when no frame start, accepted or not, has arrived for
+4 x 1,088 cycles, counted from the last one, the end of ``rst_n`` or the end of an
+MBIST run. Idle control then clears every lane's clock enable and gates the top's
+own clocks, but only while no MBIST run and no reset sweep is active, no packet is
+still being decoded (register writes and lane inits that wait for the next frame
+start do not hold idle off) and the whole record path is empty (every lane's
 FIFO and skid buffer, the merge registers and ``rec_valid`` at the pin). A frame
 start wakes the design in time for its slot 0, so nothing is lost. The counts and
 frame starts are captured on the free-running clock.
@@ -258,13 +289,16 @@ Resets
 covers the enable chain and three ``ta_tck`` periods. While it is low, every
 clock enable is forced on and no port accepts a transfer: ``rec_valid`` is low and
 the stream is ignored. After it rises (and its two-stage synchroniser), every lane
-clears all its state and parameter words with a 256-cycle sweep; frame starts in
-the first 300 cycles are ignored and counted. Registers, counters, FIFOs, the
-write queue and pending inits are cleared. The MBIST fail bits of the lanes and
+clears all its state and parameter words with a 256-cycle sweep. Counting the
+first ``clk`` edge that samples ``rst_n`` high as edge 0, frame starts at edges 0
+and 1 are ignored, those at edges 2 to 299 are ignored and counted as frame
+errors, and one at edge 300 or later can be accepted. Registers, counters, FIFOs,
+the write queue and pending inits are cleared. The MBIST fail bits of the lanes and
 of the top are kept, so a failure found just before a reset is still reported.
 
 ``ta_trst_n`` is the test reset. It must be low across at least one rising edge of
-``ta_tck``. It returns the TAP to Test-Logic-Reset with
+``ta_tck``, and ``ta_trst_n`` must be low at power-up, because the TAP has no
+power-on reset. It returns the TAP to Test-Logic-Reset with
 ``IDCODE`` selected and clears ``MBIST_RESULT``. A ``clk`` side that is mid-run is
 not disturbed: the run completes, but its result is not copied, because
 ``running`` was cleared.

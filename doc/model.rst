@@ -26,8 +26,8 @@ a 128-bit or 64-bit word only when one is read through ``state`` or ``param``.
 per-well write queue and the lane inits, and collects the counts of the well
 slots. The wells of a frame are processed as one batch when slot 1023 passes,
 when a frame error cuts the frame, or when the state or records are read earlier.
-This is exact because per-well writes only land in drained cycles, after the last
-well of the frame. A frame of 8 x 1,024 occupied wells takes about 15 ms.
+This is exact because per-well writes only land in drained cycles, after the
+lane's last well read. A frame of 8 x 1,024 occupied wells takes about 15 ms.
 
 Cycle model
 -----------
@@ -35,10 +35,13 @@ Cycle model
 Everything is counted in slots at the pins. A packet carried in slot ``s`` belongs
 to the frame of that slot, whatever the design's decoder latency. The model keeps
 one 16-entry write queue per lane: in every cycle the packet is decoded first and
-then one queued write per lane is applied, if the cycle is a drained one (slots
-1037 to 1087 of a frame without a frame error, or a slot counter at 1087). So the
-writes of slots 1024 to 1074 all land before a frame that starts at slot 1088, and
-with an earlier start the rest wait for the next frame's drained cycles, as in the
+then one queued write per lane is applied, if the cycle is a drained one for that
+lane: the 14th cycle after the lane's last well read or later. That is slot 1037
+of a whole frame, slot e + 13 after a frame error at slot e up to 1024, every spare
+slot of a frame in which the lane reads no wells, such as its init frame, and every
+cycle with the slot counter at 1087. So the writes
+of slots 1024 to 1074 all land before a frame that starts at slot 1088, and with
+an earlier start the rest wait for the lane's next drained cycles, as in the
 design. Register writes and lane inits take effect at the next accepted frame
 start, and the init sweep is instantaneous.
 
@@ -58,9 +61,8 @@ Where the interface specification leaves a choice, the model does the following:
 * An MBIST run discards the queued writes and any pending lane init, and keeps the
   registers. The frame in which the run ends stays without well processing and
   packet decodes.
-* A write that finds its lane's queue full is kept and counted in
-  ``queue_overflows``. Back-to-back short frames with writes in every spare slot
-  can reach this, and the design's behaviour there is not specified.
+* A write is lost without a count if 16 writes of its lane are queued at its
+  slot, counting those applied in the two slots before, as in the design.
 
 What it leaves out
 ------------------
@@ -97,7 +99,7 @@ call                                         result
 ``m.regs[lane]``                             active registers by address 0x00 to 0x0C
 ``m.frame``, ``m.slot``                      current frame number and slot counter
 ``m.queue_length(lane)``                     per-well writes still queued
-``m.mbist_fail``, ``m.queue_overflows``      fail bits of the last run, queue overflows
+``m.mbist_fail``                             fail bits of the last run
 ``process_well(counts, state, param,``       ``(state, param, records)`` of one well, records
 ``frame, regs, well=0)``                     as 61-bit ints in dye order
 ``crc8(value, nbits)``                       CRC-8, polynomial 0x07, preset 0xFF, MSB first

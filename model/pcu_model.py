@@ -20,6 +20,7 @@ RESTART_GAP = 14
 SWEEP_GUARD = 270
 RESET_WINDOW = 300
 QUEUE_DEPTH = 16
+DRAIN_CYCLES = 14
 
 # Word formats
 BINS = 4
@@ -345,12 +346,13 @@ class PcuModel:
         self._shadow = [dict.fromkeys(REGISTERS, 0) for _ in range(n)]
         self._config = [lane_config(regs) for regs in self._regs]
         self._queues = [deque() for _ in range(n)]
+        self._applied = [deque(maxlen=2) for _ in range(n)]
+        self._last_read = [-DRAIN_CYCLES] * n
         self._pending_init = [None] * n
         self._init_seen = [False] * n
         self._records = [[] for _ in range(n)]
         self._counters = dict.fromkeys(
             ("frames", "wells_last_frame", "frame_errors", "crc_errors", "op_errors", "dropped_writes"), 0)
-        self.queue_overflows = 0
 
         self._cycle = 0
         self._window = 0
@@ -477,6 +479,9 @@ class PcuModel:
         if self._whole and not stopped:
             if slot < WELLS:
                 self._delivered += 1
+                for lane in range(self.lanes):
+                    if self._live[lane]:
+                        self._last_read[lane] = self._cycle
                 if any(self._live):
                     self._collected.append(sensor_data)
                     if slot == WELLS - 1:
@@ -487,11 +492,11 @@ class PcuModel:
         if slot == LAST_SLOT and not stopped and not self._finalized:
             self._finish_frame()
 
-        # Per-well writes only go in while no well is between read and write-back.
-        if slot == LAST_SLOT or (self._whole and slot >= EARLIEST_START):
-            for lane in range(self.lanes):
-                if self._queues[lane]:
-                    self._apply_write(lane, *self._queues[lane].popleft())
+        # Per-well writes only go in while no well of the lane is between read and write-back.
+        for lane in range(self.lanes):
+            if self._queues[lane] and self._cycle - self._last_read[lane] >= DRAIN_CYCLES:
+                self._apply_write(lane, *self._queues[lane].popleft())
+                self._applied[lane].append(self._cycle)
 
     def _finish_frame(self):
         self._counters["wells_last_frame"] = self._delivered
@@ -550,8 +555,9 @@ class PcuModel:
                 if slot >= LATE_SLOT or self._init_seen[lane]:
                     dropped = True
                     continue
-                if len(self._queues[lane]) == QUEUE_DEPTH:
-                    self.queue_overflows += 1
+                # The design's queue still holds the writes applied in the two cycles before.
+                recent = sum(1 for at in self._applied[lane] if at >= self._cycle - 2)
+                if len(self._queues[lane]) + recent >= QUEUE_DEPTH:
                     continue
                 self._queues[lane].append((fields.op, fields.addr & (WELLS - 1), fields.data))
             if dropped:

@@ -715,8 +715,6 @@ def config_run(quiet):
     case.gap("drain", 1200)
     case.take_records("all")
     case.take_status("all")
-    if case.model.queue_overflows:
-        raise ValueError("config: the write queue overflowed in the model")
     return case
 
 
