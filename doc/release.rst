@@ -85,6 +85,15 @@ items stay open, with the figures of the release run:
   (``rtl/pcu_mbist.sv:153``) survive the top's bench. Neither shows at any
   port under the stimulus that the interface specification allows. The
   mutants check passes with them (18 of 20 control mutants caught).
+* Three faults of this release are mended at 9660e49, whose top is not
+  signed off yet (README): test access can take the previous MBIST run's
+  done for a new run's when the start comes as that done crosses back,
+  ``rst_n`` changes the status snapshot under a Capture-DR, and no mode
+  timed the paths that the collar select register launches.
+* DRC ran on 71 of the lane's 352 windows of 10 um and on 463 of the top's
+  2,312 in the release run. Nine further draws on the lane of 9660e49,
+  whose sign-off figures are this lane's, found no marker and bring the
+  lane to 216 windows. The other windows were never checked.
 * Not checked: antennas and device-level LVS (the kit has no rules or deck
   for them), dynamic IR drop and glitch power, the bank macros' timing at
   any corner but typical (every figure on a macro path is an estimate),

@@ -18,16 +18,26 @@ drawn as their abstracts, in two rows on either side of the spine, the
 sensor stream entering on the north edge and the records leaving on the
 south edge, on M7 over the lanes.*
 
-**Status: signed off, release 1.0.** The RTL is frozen at 8b05452. One
-`make signoff SIGNOFF_FLAGS=--release` of the release commit 13c3b90
-(tag `v1.0`), from a fresh clone beside the lock with an empty `build/`,
-built both levels to GDS with their ECOs and gave
+**Status: release 1.0 is signed off; the repairs made since are signed off
+at the lane only.** One `make signoff SIGNOFF_FLAGS=--release` of the
+release commit 13c3b90 (tag `v1.0`), from a fresh clone beside the lock
+with an empty `build/`, built both levels to GDS with their ECOs and gave
 `SIGNOFF PASS pcu_lane: 30 passed` and `SIGNOFF PASS pcu_top: 31 passed`
 under the release bars, and every check of our own passed in the same run
-(`runs/2026-12-26-seventh-signoff.rst`). Its build is bit for bit that of
-the sixth run, which the release was first signed off from
-(`runs/2026-12-25-sixth-signoff.rst`). The release note is
+(`runs/2026-12-26-seventh-signoff.rst`). The release note is
 `doc/release.rst`.
+
+Release 1.0 has three faults, mended at 9660e49: test access could take
+the previous MBIST run's done for a new run's (`rtl/pcu_tap.sv`), `rst_n`
+changed the status snapshot under a Capture-DR (`rtl/pcu_status.sv`), and
+no signed-off mode timed the paths that the collar select register
+launches (`flow/constraints/`). The `make signoff SIGNOFF_FLAGS=--release`
+of 9660e49 (`runs/2026-12-26-eighth-signoff.rst`) gave
+`SIGNOFF PASS pcu_lane: 30 passed` on a lane whose every sign-off figure
+is the release lane's. Its top missed setup by 51.5 ps when routed, and
+the top's ECO, which needed four new nets, stopped three times on
+DRT-1231 at lane 0's `cfg_data` pins, so the top of 9660e49 is not signed
+off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,7 +54,8 @@ the sixth run, which the release was first signed off from
 | static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 13c3b90 |
 | idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 13c3b90 |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 13c3b90 |
-| routing and DRC | no violation | none at either level | `make signoff` of 13c3b90 |
+| routing | no violation | none at either level | `make signoff` of 13c3b90 |
+| DRC | no class of error beyond a stock block's | no marker in the windows checked, but many windows were never checked: lane 216 of its 352 windows of 10 um (ten draws of the deck), top 463 of 2,312 (one draw) | lane: `make signoff` of 9660e49 and nine `--seed` runs on its lane; top: `make signoff` of 13c3b90 |
 | sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 13c3b90 |
 
 ## What is closed and what is open
@@ -64,11 +75,19 @@ Closed:
   connection map traced from the final netlists (`doc/mbist_map.rst`), the
   functional SRAM path note (`doc/sram_paths.rst`), the integration notes
   (`doc/integration.rst`), and the hand-off views (`make views`).
-* Both levels routed, mended by their ECOs and signed off under the release
-  bars, in one `make signoff` from a clean clone. The top's ECO makes its Vt
-  swaps on the routed database without routing, then one scripted wire
-  edit (`flow/pcu_top/wire_eco.toml`) that moves a line end which the
-  router had patched into a VSS via.
+* Both levels of release 1.0 routed, mended by their ECOs and signed off
+  under the release bars, in one `make signoff` from a clean clone. That
+  top's ECO made its Vt swaps on the routed database without routing, then
+  one scripted wire edit that moved a line end which the router had
+  patched into a VSS via. The edit (`flow/pcu_top/wire_eco.toml`, made by
+  `flow/scripts/wire_eco.py`) names wires of that layout only, so it runs
+  at 13c3b90 and no later build uses it.
+* The repairs of 9660e49, each with a bench check that fails on the
+  release RTL: `reset_crossings` starts MBIST as the previous run's done
+  crosses back and just as a run orphaned by `ta_trst_n` ends, and `resets`
+  reads the status snapshot during and after `rst_n`. Flat timing reports
+  the worst path from the collar select registers in `mbist` at SS and FF,
+  and fails when there is none.
 * Every check of our own passes on the release run: flat timing in every
   mode, the boundary slack, the scan shift through every assembled chain,
   MBIST on the assembled netlist, the four-state reset, idle power, the
@@ -76,11 +95,26 @@ Closed:
 
 Open:
 
+* The top of 9660e49 is not signed off. Routed, it missed setup by 51.5 ps
+  at SS by the ECO's own timing. Vt swaps left +0.3 ps, and the ECO then
+  added a clock pin buffer (a skid register 129 um from its clock driver)
+  and one useful-skew buffer, so four nets had to be routed. Each routing
+  attempt stopped in its first repair iteration on DRT-1231 at a lane 0
+  `cfg_data` pin (bits 18, 20 and 24, 24-nm M5 pins at the lane's spine
+  edge), and the fourth was stopped at the step's time limit. Until a top
+  of the repaired RTL is signed off, release 1.0 (13c3b90) is the signed-off
+  design, with the three faults named above.
+* DRC has not seen most of either die. The command checks a sample of
+  10-um windows weighted by signal wiring, and windows with few signal
+  wires (over the lane macros, and over the lanes at the top) are rarely
+  drawn: in 401 draws of the lane, 4 windows were never picked, so
+  covering every window is out of reach by further draws.
 * The cause of DRT-1231 on the routed top is not found. Every routing pass
-  that keeps the top's wires stopped in its first repair iteration on a
-  lane 2 stream pin (`runs/2026-12-25-fifth-clean-signoff.rst`), so a later
-  ECO that needs new wires at the top will meet it. The release run's ECO
-  needs none.
+  that keeps the top's wires has stopped in its first repair iteration on a
+  lane pin: lane 2's stream pins on release 1.0's top
+  (`runs/2026-12-25-fifth-clean-signoff.rst`) and lane 0's `cfg_data` pins
+  on the top of 9660e49, where releasing the wires of the pin's own net
+  moved the stop to a neighbouring pin on each retry.
 * The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the released top,
   against the plan's 20 ps. Flat timing and the boundary slack pass with
   it.
@@ -98,7 +132,7 @@ Open:
   RTL, with random legal stimulus over seven seeds, found no difference at
   the ports either.
 
-  Mutant 91 (`rtl/pcu_tap.sv:204`, `instruction_next == STATUS` stuck at 1
+  Mutant 91 (`rtl/pcu_tap.sv:205`, `instruction_next == STATUS` stuck at 1
   in `u_tap.snapshot_request`) raises the snapshot request under every
   instruction. The extra copies are made only while neither snapshot can be
   captured, because the instruction changes only at Update-IR or in
@@ -118,7 +152,8 @@ Open:
   start that clears them, and a main reset returns the scheduler to idle, so
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
-* Not checked at all: antennas and device-level LVS (the kit has no rules
+* Not checked at all: DRC in the windows named above (lane 136 of 352, top
+  1,849 of 2,312), antennas and device-level LVS (the kit has no rules
   or deck for them), dynamic IR drop and glitch power, the bank macros'
   timing at any corner but typical, and scan capture (no ATPG patterns;
   the chains are checked by shift simulation only).
@@ -174,7 +209,7 @@ times), which compiles on one thread. Other targets:
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make lane-place`, `make top-place` | the ORFS flow of a level through placement; the top reads the placed lane's views |
 | `make lane-final`, `make top-final` | a level through the clock tree, routing and GDS; from the tree on the top reads the routed lane's views |
-| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again; the top's Vt swaps alone are made in place, without routing, followed by the wire edits of `flow/pcu_top/wire_eco.toml` |
+| `make lane-eco`, `make top-eco` | the ECO round on a routed level, timed with sign-off's extraction, then its final report and GDS again; the top's Vt swaps alone are made in place, without routing |
 | `make lane-abstract` | the routed lane's LEF and Liberty for the top, one corner per session |
 | `make scan-map`, `make scan-sim` | the scan connection map in `doc/`, and the shift simulation through every chain |
 | `make mbist-map`, `make mbist-map-check` | the MBIST connection map in `doc/`, traced from the final netlists, and the check that the committed map still matches them |
