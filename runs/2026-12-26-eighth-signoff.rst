@@ -105,6 +105,32 @@ minutes before the step's 90-minute limit, since each attempt took about 25
 minutes to reach the point where the others had stopped. The make then went
 on to judge the top as it stood before the ECO.
 
+Our own checks on that top
+--------------------------
+
+Flat timing on the lane and top netlists as routed, before the ECO::
+
+    mode   corner  setup WNS    setup TNS  hold WNS   hold TNS cross setup cross hold gate setup gate hold select setup select hold
+    func   slow        -51.5      -2228.7       2.9        0.0       -25.2       65.8      332.9     436.6         none        none
+    func   fast        177.9          0.0       2.4        0.0       328.1        4.4      566.6     255.1         none        none
+    shift  slow        505.3          0.0       2.9        0.0       573.6       65.8     9413.9     436.6         none        none
+    shift  fast        661.8          0.0       2.4        0.0       720.9        4.4     9647.6     255.1         none        none
+    mbist  slow        -51.5      -2228.7       2.9        0.0       -25.2       65.8      332.9     436.6         94.4        77.7
+    mbist  fast        177.9          0.0       2.4        0.0       328.1        4.4      566.6     255.1        365.6        36.9
+
+The setup misses are the top's, which the ECO was to mend. The paths that
+the six collar select registers launch are timed in ``mbist`` now, and the
+worst has +94.4 ps of setup and +77.7 ps of hold at SS, and +365.6 ps and
++36.9 ps at FF. The same script with the release's top SDC, whose case
+analysis held the select in ``mbist`` too, fails on this build as it should::
+
+    FAIL flat_timing mbist/slow: no path for select_setup
+    FAIL flat_timing mbist/slow: no path for select_hold
+
+The four-state reset check passed on the new top netlist (62,127 samples
+over 1,000 cycles, none unknown), and the top's ``crossings`` check passed
+(12 of 12), with the snapshot's waiver now true of the RTL.
+
 What follows for the top: either an ECO without new nets (the Vt swaps met
 setup at +0.3 ps; the clock pin's slew must then be mended by the tree's own
 buffers), or a routing pass that also releases the other nets at the lane's

@@ -666,44 +666,42 @@ module pcu_tb;
     for (int lane = 0; lane < LANES; lane++) drops[lane] = data[16*lane +: 16];
   endtask
 
-  // rst_n leaves the snapshot as it is, so data scans in reset and after it read what the last load
-  // copied. A load while rst_n is low copies the cleared counters.
-  task automatic check_snapshot_in_reset(input logic [3:0] code, input int width);
-    logic [127:0] held;
-    logic [127:0] data;
-    longint       captured;
+  // A data scan, after an instruction load if load is set, whose Capture-DR falls while rst_n is low.
+  task automatic scan_in_reset(input logic [3:0] code, input int width, input int reset_cycles, input bit load,
+                               output logic [127:0] data);
+    longint captured;
 
-    tap_instruction(code);
-    tap_scan(1'b0, width, '0, held);
-    if (code == IR_STATUS && held == '0) fatal("STATUS reads zero before the reset, so the hold shows nothing");
     fork
-      main_reset(400);
+      main_reset(reset_cycles);
       begin
         repeat (60) @(posedge clk);
-        tap_scan(1'b0, width, '0, data);
+        if (load) tap_read(code, width, data);
+        else tap_scan(1'b0, width, '0, data);
         captured = capture_dr_cycle;
       end
     join
     if (captured + 50 > main_release_cycle)
       fatal($sformatf("the %b scan captured %0d cycles before the main reset ended, too late", code,
                       main_release_cycle - captured));
+  endtask
+
+  // rst_n leaves the snapshot as it is, so data scans in reset and after it read what the last load
+  // copied. A load while rst_n is low copies the cleared counters.
+  task automatic check_snapshot_in_reset(input logic [3:0] code, input int width);
+    logic [127:0] held;
+    logic [127:0] data;
+
+    tap_instruction(code);
+    tap_scan(1'b0, width, '0, held);
+    if (code == IR_STATUS && held == '0) fatal("STATUS reads zero before the reset, so the hold shows nothing");
+    scan_in_reset(code, width, 400, 1'b0, data);
     if (data != held) error($sformatf("instruction %b read %h while rst_n was low, not %h as loaded before it", code,
                                       data, held));
     tap_scan(1'b0, width, '0, data);
     if (data != held) error($sformatf("instruction %b read %h after rst_n, not %h as loaded before it", code, data,
                                       held));
 
-    fork
-      main_reset(1500);
-      begin
-        repeat (60) @(posedge clk);
-        tap_read(code, width, data);
-        captured = capture_dr_cycle;
-      end
-    join
-    if (captured + 50 > main_release_cycle)
-      fatal($sformatf("the %b load captured %0d cycles before the main reset ended, too late", code,
-                      main_release_cycle - captured));
+    scan_in_reset(code, width, 1500, 1'b1, data);
     // tap_scan leaves the bits above the width at zero.
     if (data != '0) error($sformatf("instruction %b loaded while rst_n was low read %h, not zero", code, data));
   endtask
@@ -1320,6 +1318,25 @@ module pcu_tb;
                       context_name, status.frames, status.crc_errors, status.frame_errors));
   endtask
 
+  // A start whose update comes about the given number of cycles after the last one's. MBIST_RESULT
+  // must not show done before the new run can have ended.
+  task automatic close_start(string context_name, input longint target);
+    logic [127:0] data;
+    logic [67:0]  result;
+    longint       offset;
+
+    tap_instruction(IR_MBIST_START);
+    wait_cycle(mbist_update_cycle + target - 5 * 44);
+    tap_scan(1'b0, 1, 128'd1, data);
+    offset = update_dr_cycle - mbist_update_cycle;
+    mbist_update_cycle = update_dr_cycle;
+    mbist_result(result);
+    note($sformatf("start %0d cycles after %s: MBIST_RESULT reads %h", offset, context_name, result[67:64]));
+    if (result[DONE])
+      error($sformatf("start %0d cycles after %s: MBIST_RESULT reads done %0d cycles after it", offset, context_name,
+                      capture_dr_cycle - mbist_update_cycle));
+  endtask
+
   task automatic run_reset_crossings();
     logic         refused;
     logic [67:0]  result;
@@ -1487,19 +1504,8 @@ module pcu_tb;
     // given number of cycles after the one before, when the old done may still be in the TAP's
     // synchroniser; done may be read only once the new run has had time to end.
     mbist_start(refused);
-    for (int i = 0; i < int'(value("sweep.restart.count")); i++) begin
-      offset = longint'(value($sformatf("sweep.restart.%0d", i)));
-      tap_instruction(IR_MBIST_START);
-      wait_cycle(mbist_update_cycle + offset - 5 * 44);
-      tap_scan(1'b0, 1, 128'd1, data);
-      offset = update_dr_cycle - mbist_update_cycle;
-      mbist_update_cycle = update_dr_cycle;
-      mbist_result(result);
-      note($sformatf("start %0d cycles after the last: MBIST_RESULT reads %h", offset, result[67:64]));
-      if (result[DONE])
-        error($sformatf("start %0d cycles after the last: MBIST_RESULT reads done %0d cycles after it", offset,
-                        capture_dr_cycle - mbist_update_cycle));
-    end
+    for (int i = 0; i < int'(value("sweep.restart.count")); i++)
+      close_start("the last", longint'(value($sformatf("sweep.restart.%0d", i))));
     mbist_wait("the last of the close starts", result);
     check_mbist_pass("the last of the close starts", result);
 
@@ -1507,17 +1513,7 @@ module pcu_tb;
     mbist_start(refused);
     repeat (3000) @(posedge clk);
     test_reset(2);
-    offset = longint'(value("sweep.restart.0"));
-    tap_instruction(IR_MBIST_START);
-    wait_cycle(mbist_update_cycle + offset - 5 * 44);
-    tap_scan(1'b0, 1, 128'd1, data);
-    offset = update_dr_cycle - mbist_update_cycle;
-    mbist_update_cycle = update_dr_cycle;
-    mbist_result(result);
-    note($sformatf("start %0d cycles after an orphaned one: MBIST_RESULT reads %h", offset, result[67:64]));
-    if (result[DONE])
-      error($sformatf("start %0d cycles after an orphaned one: MBIST_RESULT reads done %0d cycles after it", offset,
-                      capture_dr_cycle - mbist_update_cycle));
+    close_start("an orphaned one", longint'(value("sweep.restart.0")));
     mbist_wait("the start after an orphaned run", result);
     check_mbist_pass("the start after an orphaned run", result);
     read_status(first_status, 67);
