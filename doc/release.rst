@@ -91,9 +91,9 @@ items stay open, with the figures of the release run:
   ``rst_n`` changes the status snapshot under a Capture-DR, and no mode
   timed the paths that the collar select register launches.
 * DRC ran on 71 of the lane's 352 windows of 10 um and on 463 of the top's
-  2,312 in the release run. Nine further draws on the lane of 9660e49,
+  2,312 in the release run. Ten further draws on the lane of 9660e49,
   whose sign-off figures are this lane's, found no marker and bring the
-  lane to 216 windows. The other windows were never checked.
+  lane to 220 windows. The other windows were never checked.
 * Not checked: antennas and device-level LVS (the kit has no rules or deck
   for them), dynamic IR drop and glitch power, the bank macros' timing at
   any corner but typical (every figure on a macro path is an estimate),

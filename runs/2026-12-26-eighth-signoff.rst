@@ -131,6 +131,20 @@ The four-state reset check passed on the new top netlist (62,127 samples
 over 1,000 cycles, none unknown), and the top's ``crossings`` check passed
 (12 of 12), with the snapshot's waiver now true of the RTL.
 
+The top's sign-off ran on the routed top as it stood before the ECO. By
+00:20 UTC its slack check had failed, as the ECO's figure said it would,
+and every other check that had finished had passed (placement, size,
+design, structure, equiv, grid, crossings, lvs, parasitics, electrical,
+corners)::
+
+    FAIL  slack        61 of 63 items passed, 1356 s
+            fail setup/func/SS: -0.051533 ns (at least 0), u_mbist_sched.active$_SDFFE_PN0P_/QN to u_cfg_decoder.packet_data[11]$_SDFFE_PN0P_/D; 118 of 8780 endpoints miss, by 2.204 ns in all
+
+The run was stopped there, with the session, before the top's remaining
+checks, its verdict line and the hand-off views. The worst path runs from
+the scheduler's ``active`` register, which holds off packet decoding during
+a run, to the decoder's packet registers.
+
 What follows for the top: either an ECO without new nets (the Vt swaps met
 setup at +0.3 ps; the clock pin's slew must then be mended by the tree's own
 buffers), or a routing pass that also releases the other nets at the lane's
@@ -142,7 +156,7 @@ DRC draws on the lane
 
 The command checks a die of more than 36 windows of 10 um on a fifth of
 them, drawn with more weight where signal wires are dense. We ran the deck
-on the lane of this run with nine further seeds, each as ``signoff run
+on the lane of this run with ten further seeds, each as ``signoff run
 signoff/pcu_lane.toml --only drc --seed N -j 3`` into a folder of its own,
 beside the make. ``scripts/drc_windows.py`` lists the windows of each draw
 from the command's own draw, without running the deck, into
@@ -161,6 +175,7 @@ seed   windows     new          so far         deck time
 234    71          6            208            1,016 s
 29     71          4            212            1,019 s
 83     71          4            216            1,037 s
+208    71          4            220            1,280 s
 =====  ==========  ===========  =============  ===============
 
 Every run found no marker beyond the stock rules. Windows with few signal

@@ -1,4 +1,4 @@
-# Made by scripts/drc_windows.py from signoff/pcu_lane.toml, seeds 0 146 130 379 263 1 210 234 29 83; do not edit
+# Made by scripts/drc_windows.py from signoff/pcu_lane.toml, seeds 0 146 130 379 263 1 210 234 29 83 208; do not edit
 level,seed,column,row,x0_um,y0_um,x1_um,y1_um
 pcu_lane,0,1,5,9.759,49.275,19.519,59.130
 pcu_lane,0,2,5,19.519,49.275,29.278,59.130
@@ -710,3 +710,74 @@ pcu_lane,83,20,9,195.185,88.695,204.945,98.550
 pcu_lane,83,20,10,195.185,98.550,204.945,108.405
 pcu_lane,83,21,4,204.945,39.420,214.704,49.275
 pcu_lane,83,21,6,204.945,59.130,214.704,68.985
+pcu_lane,208,1,6,9.759,59.130,19.519,68.985
+pcu_lane,208,2,2,19.519,19.710,29.278,29.565
+pcu_lane,208,2,7,19.519,68.985,29.278,78.840
+pcu_lane,208,3,2,29.278,19.710,39.037,29.565
+pcu_lane,208,3,3,29.278,29.565,39.037,39.420
+pcu_lane,208,3,4,29.278,39.420,39.037,49.275
+pcu_lane,208,3,6,29.278,59.130,39.037,68.985
+pcu_lane,208,4,2,39.037,19.710,48.796,29.565
+pcu_lane,208,4,5,39.037,49.275,48.796,59.130
+pcu_lane,208,5,1,48.796,9.855,58.556,19.710
+pcu_lane,208,5,6,48.796,59.130,58.556,68.985
+pcu_lane,208,5,9,48.796,88.695,58.556,98.550
+pcu_lane,208,6,0,58.556,0.000,68.315,9.855
+pcu_lane,208,6,1,58.556,9.855,68.315,19.710
+pcu_lane,208,6,3,58.556,29.565,68.315,39.420
+pcu_lane,208,6,6,58.556,59.130,68.315,68.985
+pcu_lane,208,6,7,58.556,68.985,68.315,78.840
+pcu_lane,208,6,13,58.556,128.115,68.315,137.970
+pcu_lane,208,7,1,68.315,9.855,78.074,19.710
+pcu_lane,208,7,4,68.315,39.420,78.074,49.275
+pcu_lane,208,7,6,68.315,59.130,78.074,68.985
+pcu_lane,208,8,3,78.074,29.565,87.833,39.420
+pcu_lane,208,8,5,78.074,49.275,87.833,59.130
+pcu_lane,208,8,6,78.074,59.130,87.833,68.985
+pcu_lane,208,9,1,87.833,9.855,97.593,19.710
+pcu_lane,208,9,3,87.833,29.565,97.593,39.420
+pcu_lane,208,9,7,87.833,68.985,97.593,78.840
+pcu_lane,208,10,2,97.593,19.710,107.352,29.565
+pcu_lane,208,10,3,97.593,29.565,107.352,39.420
+pcu_lane,208,10,4,97.593,39.420,107.352,49.275
+pcu_lane,208,10,6,97.593,59.130,107.352,68.985
+pcu_lane,208,10,7,97.593,68.985,107.352,78.840
+pcu_lane,208,10,10,97.593,98.550,107.352,108.405
+pcu_lane,208,10,11,97.593,108.405,107.352,118.260
+pcu_lane,208,11,3,107.352,29.565,117.111,39.420
+pcu_lane,208,11,6,107.352,59.130,117.111,68.985
+pcu_lane,208,11,7,107.352,68.985,117.111,78.840
+pcu_lane,208,11,9,107.352,88.695,117.111,98.550
+pcu_lane,208,11,10,107.352,98.550,117.111,108.405
+pcu_lane,208,12,1,117.111,9.855,126.871,19.710
+pcu_lane,208,12,5,117.111,49.275,126.871,59.130
+pcu_lane,208,12,6,117.111,59.130,126.871,68.985
+pcu_lane,208,13,3,126.871,29.565,136.630,39.420
+pcu_lane,208,13,5,126.871,49.275,136.630,59.130
+pcu_lane,208,13,6,126.871,59.130,136.630,68.985
+pcu_lane,208,14,2,136.630,19.710,146.389,29.565
+pcu_lane,208,14,3,136.630,29.565,146.389,39.420
+pcu_lane,208,14,4,136.630,39.420,146.389,49.275
+pcu_lane,208,14,6,136.630,59.130,146.389,68.985
+pcu_lane,208,14,13,136.630,128.115,146.389,137.970
+pcu_lane,208,15,2,146.389,19.710,156.148,29.565
+pcu_lane,208,15,5,146.389,49.275,156.148,59.130
+pcu_lane,208,15,9,146.389,88.695,156.148,98.550
+pcu_lane,208,16,1,156.148,9.855,165.908,19.710
+pcu_lane,208,16,3,156.148,29.565,165.908,39.420
+pcu_lane,208,16,6,156.148,59.130,165.908,68.985
+pcu_lane,208,16,9,156.148,88.695,165.908,98.550
+pcu_lane,208,17,2,165.908,19.710,175.667,29.565
+pcu_lane,208,17,6,165.908,59.130,175.667,68.985
+pcu_lane,208,18,2,175.667,19.710,185.426,29.565
+pcu_lane,208,18,4,175.667,39.420,185.426,49.275
+pcu_lane,208,19,3,185.426,29.565,195.185,39.420
+pcu_lane,208,19,4,185.426,39.420,195.185,49.275
+pcu_lane,208,19,6,185.426,59.130,195.185,68.985
+pcu_lane,208,19,7,185.426,68.985,195.185,78.840
+pcu_lane,208,19,10,185.426,98.550,195.185,108.405
+pcu_lane,208,19,11,185.426,108.405,195.185,118.260
+pcu_lane,208,20,3,195.185,29.565,204.945,39.420
+pcu_lane,208,20,4,195.185,39.420,204.945,49.275
+pcu_lane,208,20,9,195.185,88.695,204.945,98.550
+pcu_lane,208,20,10,195.185,98.550,204.945,108.405

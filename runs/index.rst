@@ -83,7 +83,7 @@ Records:
 * ``2026-12-25-fifth-clean-signoff.rst``: the top's ECO made in place by Vt swaps, the fifth ``make signoff`` under the release bars with the lane's SIGNOFF PASS and the top failing routing and DRC at one router patch, four trials to route that net again, each stopped by DRT-1231 at lane 2's pins, and a whole reroute from the guides that repeats the patch.
 * ``2026-12-25-sixth-signoff.rst``: the cause of the router's patch on ``net8825``, the scripted wire edit that replaces it, its trial with sign-off's routing and DRC checks, and the sixth ``make signoff``, the release run, in which both levels pass under the release bars.
 * ``2026-12-26-seventh-signoff.rst``: the ``make signoff`` of the release tag, which gives both levels' SIGNOFF PASS in one run on a build bit for bit that of the sixth.
-* ``2026-12-26-eighth-signoff.rst``: the repairs of release 1.0 and their bench checks, the ``make signoff`` of 9660e49 with the lane's SIGNOFF PASS and the top's ECO stopped by DRT-1231 at lane 0's ``cfg_data`` pins, and ten DRC draws on the lane.
+* ``2026-12-26-eighth-signoff.rst``: the repairs of release 1.0 and their bench checks, the ``make signoff`` of 9660e49 with the lane's SIGNOFF PASS and the top's ECO stopped by DRT-1231 at lane 0's ``cfg_data`` pins, and eleven DRC draws on the lane.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

@@ -55,7 +55,7 @@ off.
 | idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 13c3b90 |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 13c3b90 |
 | routing | no violation | none at either level | `make signoff` of 13c3b90 |
-| DRC | no class of error beyond a stock block's | no marker in the windows checked, but many windows were never checked: lane 216 of its 352 windows of 10 um (ten draws of the deck), top 463 of 2,312 (one draw) | lane: `make signoff` of 9660e49 and nine `--seed` runs on its lane; top: `make signoff` of 13c3b90 |
+| DRC | no class of error beyond a stock block's | no marker in the windows checked, but many windows were never checked: lane 220 of its 352 windows of 10 um (eleven draws of the deck), top 463 of 2,312 (one draw) | lane: `make signoff` of 9660e49 and ten `--seed` runs on its lane; top: `make signoff` of 13c3b90 |
 | sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 13c3b90 |
 
 ## What is closed and what is open
@@ -152,7 +152,7 @@ Open:
   start that clears them, and a main reset returns the scheduler to idle, so
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
-* Not checked at all: DRC in the windows named above (lane 136 of 352, top
+* Not checked at all: DRC in the windows named above (lane 132 of 352, top
   1,849 of 2,312), antennas and device-level LVS (the kit has no rules
   or deck for them), dynamic IR drop and glitch power, the bank macros'
   timing at any corner but typical, and scan capture (no ATPG patterns;
