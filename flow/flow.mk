@@ -147,8 +147,9 @@ top-final: top-route
 # there still missed by 31 ps at the sensor inputs in sign-off. Incremental
 # global routing once stalled here for 45 minutes on a second round, so the
 # step has 90 minutes, and the routed top stays as it was when it fails.
-# An ECO of Vt swaps alone leaves a list, which eco_in_place.tcl makes on
-# the routed database without routing.
+# An ECO of Vt swaps alone, on data paths and on clock buffers, leaves a
+# list, which eco_in_place.tcl makes on the routed database without
+# routing.
 top-eco: top-final
 	cd $(PCU_ROOT) && $(SIGNOFF) run signoff/pcu_top.toml --only parasitics --out $(PCU_ROOT)/build/eco/pcu_top
 	timeout 5400 $(TOP_ORFS) SIGNOFF_MODE=func PCU_ECO_PARASITICS=$(PCU_ROOT)/build/eco/pcu_top/parasitics run \

@@ -22,6 +22,46 @@ set dbu [$block getDbUnitsPerMicron]
 file delete $::env(RESULTS_DIR)/6_eco_swaps.txt
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Outline and pins of a master, to tell a Vt twin from another cell
+proc layout_key {master} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend key [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    # Some Vt flavours carry their implant as an obstruction, which the
+    # router does not see.
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend key [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    return $key
+}
+
+# repair_timing's Vt sequence can also size a cell up (SizeUpMatch), which
+# moves its pins, so such a cell goes back to its old master.
+proc revert_resizes {before} {
+    set db [ord::get_db]
+    set reverted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        set old_master [$db findMaster [lindex [dict get $before $name] 0]]
+        if {$old_master ne [$inst getMaster] && [layout_key $old_master] ne [layout_key [$inst getMaster]]} {
+            replace_cell $name [$old_master getName]
+            incr reverted
+        }
+    }
+    return $reverted
+}
+
 # Cells as they stand, so that the changed ones can be found afterwards
 set before {}
 set moved_nets {}
@@ -191,17 +231,134 @@ read_spef -corner fast $parasitics/FF.spef
 # spine miss the slew limit, so the design rules are mended first.
 repair_design
 
+# Lane input margin
+# The lane's slow view reads setup at its inputs better than flat timing
+# does when the slew at the pin is large. On the routed top of 9660e49,
+# lane 5's rst_n had +3.1 ps here and -25.2 ps flat, with 120 ps of slew
+# at the pin. Lane inputs are therefore repaired with 30 ps of setup
+# uncertainty on top of the clock's 30 ps, for this ECO only.
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == pcu_lane" *] -filter "name == clk"]
+set_clock_uncertainty -setup 60 $lane_clock_pins
+
 # Setup by Vt swaps, then by sizing
 # Global routing meets timing with the calibrated estimate, so the ECO
 # mends what extraction moved without new cells. A Vt twin keeps the
 # cell's outline and pins, so its wires stand. Any other change makes the
-# router redo the whole top, and in the make signoff of 278c272 that route
-# stopped three times on DRT-1231 at a lane pin, where Vt swaps alone met
-# setup.
+# router redo the whole top, and in the make signoff of 278c272 and of
+# 9660e49 that route stopped on DRT-1231 at lane pins on every attempt.
+# Sizing and useful skew therefore run only when Vt swaps leave a miss
+# at the clock's own uncertainty.
+set before_swaps {}
+foreach inst [$block getInsts] {
+    dict set before_swaps [$inst getName] [list [[$inst getMaster] getName]]
+}
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
     -skip_buffering
+puts "eco: [revert_resizes $before_swaps] resized cells back to their masters"
+puts "eco: after Vt swaps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps with the lane input margin"
+set_clock_uncertainty -setup 30 $lane_clock_pins
 puts "eco: after Vt swaps, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+
+# Clock branches by Vt
+# Routing can leave a gated branch well ahead of the branch that launches
+# into it. On the routed top of 9660e49 the decoder's packet registers were
+# clocked 123 ps before the scheduler's active register, and Vt swaps on
+# the data path left 30 ps of that miss. Below the point where the worst
+# path's two branches part, one clock buffer at a time then changes Vt,
+# the capture side to the slowest and else the launch side to the
+# fastest, as long as setup improves and hold stays met. Data path swaps
+# follow each pass. The wires stay as they are.
+proc clock_buffers {pin} {
+    set buffers {}
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend buffers $inst
+        set iterm ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set iterm $candidate
+            }
+        }
+        if {$iterm eq "" || [$iterm getNet] eq "NULL"} {
+            break
+        }
+    }
+    return $buffers
+}
+
+proc vt_twin {master flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base current] || $current eq $flavour} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL" || [layout_key $twin] ne [layout_key $master]} {
+        return ""
+    }
+    return [$twin getName]
+}
+
+# Returns 0 when no buffer of the worst path's branches improves setup.
+proc clock_vt_step {hold_floor} {
+    set wns [sta::worst_slack_cmd max]
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set capture [get_pins -quiet -of_objects [get_cells -of_objects [$path_end pin]] -filter "is_register_clock == 1"]
+    set launch [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path_end startpoint]] \
+        -filter "is_register_clock == 1"]
+    if {[llength $capture] != 1 || [llength $launch] != 1} {
+        return 0
+    }
+    set capture_chain [clock_buffers $capture]
+    set launch_chain [clock_buffers $launch]
+    set candidates {}
+    foreach {chain other flavour} [list $capture_chain $launch_chain R $launch_chain $capture_chain SL] {
+        set side {}
+        foreach inst $chain {
+            if {[lsearch -exact $other $inst] >= 0} {
+                break
+            }
+            set twin [vt_twin [$inst getMaster] $flavour]
+            if {$twin ne ""} {
+                set side [linsert $side 0 [list $inst $twin]]
+            }
+        }
+        lappend candidates {*}$side
+    }
+    foreach candidate $candidates {
+        lassign $candidate inst twin
+        set old [[$inst getMaster] getName]
+        replace_cell [$inst getName] $twin
+        if {[sta::worst_slack_cmd max] > $wns && [sta::worst_slack_cmd min] >= $hold_floor} {
+            puts [format "eco: %s to %s, setup %.1f ps" [$inst getName] $twin [expr {[sta::worst_slack_cmd max] * 1e12}]]
+            return 1
+        }
+        replace_cell [$inst getName] $old
+    }
+    return 0
+}
+
+set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set clock_swaps 0
+for {set pass 0} {$pass < 3 && [sta::worst_slack_cmd max] < 0.0} {incr pass} {
+    for {set round 0} {$round < 40 && [sta::worst_slack_cmd max] < 0.0} {incr round} {
+        if {![clock_vt_step $hold_floor]} {
+            break
+        }
+        incr clock_swaps
+    }
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -skip_buffering
+    revert_resizes $before_swaps
+}
+puts "eco: $clock_swaps clock buffers to another Vt, setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+set swaps_met [expr {[sta::worst_slack_cmd max] >= 0.0}]
+if {!$swaps_met} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+}
 
 # Useful skew on the last setup misses
 # A register that still misses setup after repair gets its clock later
@@ -213,8 +370,10 @@ set skew_buffers 0
 # A new buffer invalidates the timer's path objects, so the endpoints are
 # kept by name.
 set skew_ends {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-    lappend skew_ends [get_full_name [$path_end pin]]
+if {!$swaps_met} {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend skew_ends [get_full_name [$path_end pin]]
+    }
 }
 foreach end_name $skew_ends {
     set data_pin [get_pins $end_name]
@@ -283,25 +442,6 @@ if {[catch {repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning
 }
 
 # Cells whose outline or pins changed
-proc layout_key {master} {
-    set key [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend key [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-            }
-        }
-    }
-    # Some Vt flavours carry their implant as an obstruction, which the
-    # router does not see.
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend key [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-    }
-    return $key
-}
 set db [ord::get_db]
 set changed {}
 set swaps {}

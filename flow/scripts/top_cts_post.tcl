@@ -41,6 +41,47 @@ source [file join [file dirname [info script]] clock_branch_tree.tcl]
 foreach head [lindex $::env(CTS_ARGS) [expr {[lsearch $::env(CTS_ARGS) -clk_nets] + 1}]] {
     branch_rebuild $head
 }
+
+# Far clock pins
+# The builder's own long-wire repair can leave a register alone at the end
+# of a long clock wire. In the make signoff of 9660e49 a record skid
+# register hung 129 um from such a repeater, with 94 ps of clock slew at
+# TT against sign-off's 60, and the ECO's buffer there could not be routed.
+# A register clock pin farther than 40 um from its driver gets a buffer
+# beside it here, before routing.
+set far_limit [expr {40 * $micron}]
+set far_master [$db findMaster BUFx4_ASAP7_75t_L]
+set far_buffers 0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set upper [$iterm getNet]
+    set driver [$upper getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_limit} {
+        continue
+    }
+    set net [odb::dbNet_create $block clock_far_net_$far_buffers]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $far_master clock_far_$far_buffers]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "top_cts_post: %s buffered, %.0f um from its driver" [get_full_name $pin] [expr {double($distance) / $micron}]]
+    incr far_buffers
+}
+puts "top_cts_post: $far_buffers far clock pins buffered"
 detailed_placement
 estimate_parasitics -placement
 
