@@ -31,13 +31,14 @@ Release 1.0 has three faults, mended at 9660e49: test access could take
 the previous MBIST run's done for a new run's (`rtl/pcu_tap.sv`), `rst_n`
 changed the status snapshot under a Capture-DR (`rtl/pcu_status.sv`), and
 no signed-off mode timed the paths that the collar select register
-launches (`flow/constraints/`). The `make signoff SIGNOFF_FLAGS=--release`
-of 9660e49 (`runs/2026-12-26-eighth-signoff.rst`) gave
-`SIGNOFF PASS pcu_lane: 30 passed` on a lane whose every sign-off figure
-is the release lane's. Its top missed setup by 51.5 ps when routed, and
-the top's ECO, which needed four new nets, stopped three times on
-DRT-1231 at lane 0's `cfg_data` pins, so the top of 9660e49 is not signed
-off.
+launches (`flow/constraints/`). The top of that RTL missed setup by 51.5 ps
+when routed (`runs/2026-12-26-eighth-signoff.rst`). 1f85aca buffers a
+register clock pin that the tree left far from its driver, and its top
+ECO changes the Vt of clock buffers as well as data path cells, so the
+ECO stays on the routed wires. The `make signoff SIGNOFF_FLAGS=--release`
+of 041f072 gave `SIGNOFF PASS pcu_lane: 30 passed`, and its top's ECO
+reached +4.0 ps in place; the top's sign-off had not finished at this
+commit (`runs/2026-12-27-ninth-signoff.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -95,15 +96,10 @@ Closed:
 
 Open:
 
-* The top of 9660e49 is not signed off. Routed, it missed setup by 51.5 ps
-  at SS by the ECO's own timing. Vt swaps left +0.3 ps, and the ECO then
-  added a clock pin buffer (a skid register 129 um from its clock driver)
-  and one useful-skew buffer, so four nets had to be routed. Each routing
-  attempt stopped in its first repair iteration on DRT-1231 at a lane 0
-  `cfg_data` pin (bits 18, 20 and 24, 24-nm M5 pins at the lane's spine
-  edge), and the fourth was stopped at the step's time limit. Until a top
-  of the repaired RTL is signed off, release 1.0 (13c3b90) is the signed-off
-  design, with the three faults named above.
+* The top of the repaired RTL is not signed off yet: the top's sign-off in
+  the `make signoff` of 041f072 had not finished at this commit. Until it
+  passes, release 1.0 (13c3b90) is the signed-off design, with the three
+  faults named above.
 * DRC has not seen most of either die. The command checks a sample of
   10-um windows weighted by signal wiring, and windows with few signal
   wires (over the lane macros, and over the lanes at the top) are rarely
@@ -114,7 +110,8 @@ Open:
   lane pin: lane 2's stream pins on release 1.0's top
   (`runs/2026-12-25-fifth-clean-signoff.rst`) and lane 0's `cfg_data` pins
   on the top of 9660e49, where releasing the wires of the pin's own net
-  moved the stop to a neighbouring pin on each retry.
+  moved the stop to a neighbouring pin on each retry. The top's ECO
+  therefore makes only Vt swaps, which keep every wire.
 * The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the released top,
   against the plan's 20 ps. Flat timing and the boundary slack pass with
   it.
