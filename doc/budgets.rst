@@ -93,7 +93,7 @@ the worst of the six lanes. A group is named as in the lane's RTL
 (``stream_counts`` holds all 24 bits).
 
 The tables are generated into ``boundary_slack.rst`` and included here.
-They come from the release run, the ``make signoff`` of 13c3b90, each level
+They come from the release run, the ``make signoff`` of 041f072, each level
 with the parasitics of its own sign-off. ``make signoff`` writes the tables
 again from its own databases.
 

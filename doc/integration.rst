@@ -10,7 +10,7 @@ the chip needs beyond that to place, power, clock, reset and test the
 block.
 
 The figures below come from the release run, the ``make signoff`` of
-13c3b90 (``runs/2026-12-26-seventh-signoff.rst``), with the parasitics
+041f072 (``runs/2026-12-27-ninth-signoff.rst``), with the parasitics
 that sign-off extracted from each level, unless another run is named.
 
 Outline and layers
@@ -91,8 +91,8 @@ analysis.
 =====  ======  ==========================  ===================================
 level  share   measured                    run
 =====  ======  ==========================  ===================================
-lane   1.0%    0.88%                       ``make signoff`` of 13c3b90
-top    2.0%    0.78% VDD, 1.16% VSS        ``make signoff`` of 13c3b90
+lane   1.0%    0.88%                       ``make signoff`` of 041f072
+top    2.0%    0.78% VDD, 1.16% VSS        ``make signoff`` of 041f072
 =====  ======  ==========================  ===================================
 
 At full rate each lane draws 100.7 mA from each rail (70.49 mW in its own
@@ -114,8 +114,8 @@ same run (mean midway between early and late):
 ============================================  ==============  ==============
 sinks                                         SS              FF
 ============================================  ==============  ==============
-top registers, mean of each branch            628.8 to 648.9  341.0 to 344.5
-lane ``clk`` pins                             271.4 to 277.6  mean 159.1
+top registers, mean of each branch            626.5 to 653.5  340.3 to 345.6
+lane ``clk`` pins                             268.1 to 271.9  mean 157.2
 top registers, mean (midway)                  600.9           368.1
 lane registers from the lane's pin (midway)   429.1           256.7
 ============================================  ==============  ==============
@@ -244,17 +244,16 @@ an estimate.
 What was run
 ------------
 
-Both levels were built and signed off by one ``make signoff`` of 13c3b90
+Both levels were built and signed off by one ``make signoff`` of 041f072
 under the release bars: ``SIGNOFF PASS pcu_lane: 30 passed`` and
-``SIGNOFF PASS pcu_top: 31 passed``. The build is bit for bit that of the
-runs of 77eb32b and 7e44df7 up to the top's ECO, and that of 7e44df7
-after it.
+``SIGNOFF PASS pcu_top: 31 passed``. The lane is bit for bit the lane of
+release 1.0, and the top's ECO made 151 Vt swaps on the routed database.
 
 The same run made our own checks on its databases: flat timing (met in
-every mode, setup +5.0 ps at SS, hold +2.9 ps at SS and +2.0 ps at FF),
+every mode, setup +4.0 ps at SS, hold +2.9 ps at SS and +2.7 ps at FF),
 the boundary slack, the clock report, the scan shift simulation through
 every assembled chain, MBIST on the assembled netlist, the four-state reset
-simulation, idle power (4.7%), the SLVT share, the SRAM path note, the
+simulation, idle power (4.6%), the SLVT share, the SRAM path note, the
 MBIST map check and ``make views``. The boundary slack in ``budgets.rst``
 is that of this run.
 

@@ -1,9 +1,14 @@
-Darlington-PCU release 1.0
+Darlington-PCU release 1.1
 ==========================
 
-Release 1.0 is the pulse classifier block ``pcu_top`` with its six
-``pcu_lane`` partitions, in ASAP7 at 1.088 GHz (919 ps). The tag ``v1.0``
-marks the release commit, 13c3b90.
+Release 1.1 is the pulse classifier block ``pcu_top`` with its six
+``pcu_lane`` partitions, in ASAP7 at 1.088 GHz (919 ps). The tag ``v1.1``
+marks the release commit, 041f072. It mends three faults of release 1.0
+(13c3b90, tag ``v1.0``): test access could take the previous MBIST run's
+done for a new run's when the start came as that done crossed back,
+``rst_n`` changed the status snapshot under a Capture-DR, and no mode timed
+the paths that the collar select register launches. Each mend has a bench
+check that fails on the release 1.0 RTL.
 
 Sign-off
 --------
@@ -11,27 +16,23 @@ Sign-off
 One ``make signoff SIGNOFF_FLAGS=--release`` of the tag, from a fresh
 clone beside the lock with an empty ``build/``, built both levels to GDS
 with their ECOs, signed off both and ran every check of our own
-(``runs/2026-12-26-seventh-signoff.rst``)::
+(``runs/2026-12-27-ninth-signoff.rst``)::
 
     SIGNOFF PASS pcu_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS pcu_top: 31 passed; not applicable: frozen, antenna, rebuilt
-
-Its build is bit for bit that of the sixth run, the ``make signoff`` of
-7e44df7, from which the tag's top was first signed off in a clone of
-ac738ac (``runs/2026-12-25-sixth-signoff.rst``). The tag differs from
-7e44df7 only in ``signoff/pending``, the sign-off record
-``runs/signoff.csv``, the documents and the run records.
 
 ============  ============================================================
 level         state
 ============  ============================================================
 ``pcu_lane``  signed off: setup +9.5 ps at SS, hold +2.6 ps at FF, IR
               drop 0.88%, 70.49 mW, 30 checks
-``pcu_top``   signed off with six lanes: setup +5.0 ps at SS, hold
-              +1.9 ps at FF, IR drop 0.78% on VDD and 1.16% on VSS,
+``pcu_top``   signed off with six lanes: setup +4.0 ps at SS, hold
+              +2.7 ps at FF, IR drop 0.78% on VDD and 1.16% on VSS,
               437.2 mW, 31 checks
-flat          met in every mode at SS and FF: setup +5.0 ps, hold
-              +2.0 ps at FF, +11.2 ps of hold across the lane boundary
+flat          met in every mode at SS and FF: setup +4.0 ps, hold
+              +2.7 ps at FF, +9.8 ps of hold across the lane boundary;
+              the collar select paths in ``mbist`` +94.4 ps setup and
+              +77.7 ps hold at SS, +365.6 ps and +36.9 ps at FF
 ============  ============================================================
 
 Deliverables
@@ -70,30 +71,26 @@ items stay open, with the figures of the release run:
 
 * The cause of DRT-1231 on the routed top is not found. Every routing pass
   that kept the top's wires stopped in its first repair iteration on a
-  lane 2 stream pin, so a later ECO that needs new wires at the top will
-  meet it. The release's ECO needs none: its 140 Vt swaps and one wire
-  edit are made on the routed database.
-* The six lane ``clk`` pins spread 6.2 ps at SS and 28.1 ps at FF, against
-  the plan's 20 ps. Flat timing and the boundary slack pass with it.
-* The port registers' branch lands 11 to 20 ps early at SS against the
-  other branches' means, inside its 46 ps window (22.4 ps from the mean at
-  worst).
+  lane pin, so the top's ECO makes only Vt swaps, on data paths and on
+  clock buffers, which keep every wire. The release's ECO made 151.
+* The six lane ``clk`` pins spread 3.8 ps at SS and 25.8 ps at FF, against the plan's 20 ps.
+  Flat timing and the boundary slack pass with it.
+* The port registers' branch is set by the estimate 25 ps after the other
+  registers, from the first rebuild's correlation. On the released top it
+  landed 13.5 to 27.0 ps early at SS against the other branches' means,
+  and sign-off's clock check holds every port register inside its window.
 * The lane's timing views are written in ``func``, so the top's timing with
   them has no arc on ``scan_en`` into the lanes in ``shift``. Flat timing
   times that path.
-* Control mutants 91 (``rtl/pcu_tap.sv:204``) and 97
+* Control mutants 91 (``rtl/pcu_tap.sv:205``) and 97
   (``rtl/pcu_mbist.sv:153``) survive the top's bench. Neither shows at any
   port under the stimulus that the interface specification allows. The
   mutants check passes with them (18 of 20 control mutants caught).
-* Three faults of this release are mended at 9660e49, whose top is not
-  signed off yet (README): test access can take the previous MBIST run's
-  done for a new run's when the start comes as that done crosses back,
-  ``rst_n`` changes the status snapshot under a Capture-DR, and no mode
-  timed the paths that the collar select register launches.
-* DRC ran on 71 of the lane's 352 windows of 10 um and on 463 of the top's
-  2,312 in the release run. Ten further draws on the lane of 9660e49,
-  whose sign-off figures are this lane's, found no marker and bring the
-  lane to 220 windows. The other windows were never checked.
+* DRC is a miss: the deck has seen only part of each die. The lane has
+  been checked on 220 of its 352 windows of 10 um (eleven draws on a lane
+  bit for bit this release's) and the top on 985 of its 2,312
+  (draws with seeds 0, 25 and 37 on this release's layout). No judged
+  marker was found. The other windows were never checked.
 * Not checked: antennas and device-level LVS (the kit has no rules or deck
   for them), dynamic IR drop and glitch power, the bank macros' timing at
   any corner but typical (every figure on a macro path is an estimate),

@@ -59,6 +59,10 @@ make signoff, lane          13c3b90   pcu_lane   GDS           +9.5      0      
 make signoff, top           13c3b90   pcu_top    GDS, ECO      +5.0      0         +1.9      0         0      --
 make signoff, lane          9660e49   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
 make signoff, top           9660e49   pcu_top    ECO stopped   -51.5     --        +0.6      0         --     --
+ECO trial on 9660e49 top    1f85aca   pcu_top    ECO in place  +3.9      0         +0.9      0         --     --
+top ahead of the make       041f072   pcu_top    GDS, ECO      +4.0      0         +2.7      0         --     --
+make signoff, lane          041f072   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
+make signoff, top           041f072   pcu_top    GDS, ECO      +4.0      0         +2.7      0         0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -84,6 +88,7 @@ Records:
 * ``2026-12-25-sixth-signoff.rst``: the cause of the router's patch on ``net8825``, the scripted wire edit that replaces it, its trial with sign-off's routing and DRC checks, and the sixth ``make signoff``, the release run, in which both levels pass under the release bars.
 * ``2026-12-26-seventh-signoff.rst``: the ``make signoff`` of the release tag, which gives both levels' SIGNOFF PASS in one run on a build bit for bit that of the sixth.
 * ``2026-12-26-eighth-signoff.rst``: the repairs of release 1.0 and their bench checks, the ``make signoff`` of 9660e49 with the lane's SIGNOFF PASS and the top's ECO stopped by DRT-1231 at lane 0's ``cfg_data`` pins, and eleven DRC draws on the lane.
+* ``2026-12-27-ninth-signoff.rst``: the clock skew and the far clock pin behind the top's miss, the tree step and the clock Vt ECO that mend them in place, the ``make signoff`` of 041f072, release 1.1, in which both levels pass under the release bars, and two further DRC draws on the top.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

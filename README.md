@@ -13,51 +13,43 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top of the release run (`make signoff` of 13c3b90): six lanes,
+*The routed top of the release run (`make signoff` of 041f072): six lanes,
 drawn as their abstracts, in two rows on either side of the spine, the
 sensor stream entering on the north edge and the records leaving on the
 south edge, on M7 over the lanes.*
 
-**Status: release 1.0 is signed off; the repairs made since are signed off
-at the lane only.** One `make signoff SIGNOFF_FLAGS=--release` of the
-release commit 13c3b90 (tag `v1.0`), from a fresh clone beside the lock
-with an empty `build/`, built both levels to GDS with their ECOs and gave
-`SIGNOFF PASS pcu_lane: 30 passed` and `SIGNOFF PASS pcu_top: 31 passed`
-under the release bars, and every check of our own passed in the same run
-(`runs/2026-12-26-seventh-signoff.rst`). The release note is
-`doc/release.rst`.
+**Status: release 1.1 is signed off.** One `make signoff
+SIGNOFF_FLAGS=--release` of the release commit 041f072 (tag `v1.1`), from
+a fresh clone beside the lock with an empty `build/`, built both levels to
+GDS with their ECOs and gave `SIGNOFF PASS pcu_lane: 30 passed` and
+`SIGNOFF PASS pcu_top: 31 passed` under the release bars, and every check
+of our own passed in the same run (`runs/2026-12-27-ninth-signoff.rst`).
+The release note is `doc/release.rst`.
 
-Release 1.0 has three faults, mended at 9660e49: test access could take
-the previous MBIST run's done for a new run's (`rtl/pcu_tap.sv`), `rst_n`
-changed the status snapshot under a Capture-DR (`rtl/pcu_status.sv`), and
-no signed-off mode timed the paths that the collar select register
-launches (`flow/constraints/`). The top of that RTL missed setup by 51.5 ps
-when routed (`runs/2026-12-26-eighth-signoff.rst`). 1f85aca buffers a
-register clock pin that the tree left far from its driver, and its top
-ECO changes the Vt of clock buffers as well as data path cells, so the
-ECO stays on the routed wires. The `make signoff SIGNOFF_FLAGS=--release`
-of 041f072 gave `SIGNOFF PASS pcu_lane: 30 passed`, and its top's ECO
-reached +4.0 ps in place; the top's sign-off had not finished at this
-commit (`runs/2026-12-27-ninth-signoff.rst`).
+Release 1.1 mends three faults of release 1.0 (13c3b90, tag `v1.0`): test
+access could take the previous MBIST run's done for a new run's
+(`rtl/pcu_tap.sv`), `rst_n` changed the status snapshot under a
+Capture-DR (`rtl/pcu_status.sv`), and no signed-off mode timed the paths
+that the collar select register launches (`flow/constraints/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +5.0 ps, hold +1.9 ps | `make signoff` of 13c3b90 |
-| flat timing | every mode, extracted parasitics | met in every mode: setup +5.0 ps at SS in `func` and `mbist`, +552.9 ps in `shift`; hold +2.9 ps at SS and +2.0 ps at FF; +11.2 ps of hold across the lane boundary at FF | `make signoff` of 13c3b90 |
-| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 13c3b90 |
-| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 13c3b90 |
-| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 13c3b90 |
-| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 13c3b90 |
-| SLVT share | at most 25% of cells | lane 18.6%, top 16.5%, whole design 18.5% | `make signoff` of 13c3b90 |
-| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 13c3b90 |
-| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 51.9 minutes) | `make signoff` of 13c3b90 |
-| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 13c3b90 |
-| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 13c3b90 |
-| idle power | at most 15% of full load | 4.7% (8.1 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 13c3b90 |
-| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 13c3b90 |
-| routing | no violation | none at either level | `make signoff` of 13c3b90 |
-| DRC | no class of error beyond a stock block's | no marker in the windows checked, but many windows were never checked: lane 220 of its 352 windows of 10 um (eleven draws of the deck), top 463 of 2,312 (one draw) | lane: `make signoff` of 9660e49 and ten `--seed` runs on its lane; top: `make signoff` of 13c3b90 |
-| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 13c3b90 |
+| period, `func` and `mbist` | 919 ps at SS, 5% OCV; hold at FF | lane: setup +9.5 ps, hold +2.6 ps; top: setup +4.0 ps, hold +2.7 ps | `make signoff` of 041f072 |
+| flat timing | every mode, extracted parasitics | met in every mode: setup +4.0 ps at SS in `func` and `mbist`, +503.5 ps in `shift`; hold +2.9 ps at SS and +2.7 ps at FF; +9.8 ps of hold across the lane boundary at FF; collar select paths in `mbist` +94.4 ps setup and +77.7 ps hold at SS, +365.6 ps and +36.9 ps at FF | `make signoff` of 041f072 |
+| throughput | 1,088 cycles a frame, one well per lane per cycle | `frame_cycles` 1088, `wells_per_frame` 1024 | lane sign-off bench, `make signoff` of 041f072 |
+| utilisation per lane | 52% | 50.9% at placement (standard cells, taps and macros over the core); 54.7% routed by sign-off's measure | `make signoff` of 041f072 |
+| channels and spine | at most 12 um | widest 11.88 um | `make signoff` of 041f072 |
+| outline | 2:1 | 673.92 x 336.96 um, 0.227 mm2 | `make signoff` of 041f072 |
+| SLVT share | at most 25% of cells | lane 18.6%, top 20.4%, whole design 18.7% | `make signoff` of 041f072 |
+| MBIST | March C- on every macro at speed, per-macro result through test access | 48 macros pass on the assembled final netlists; a stuck bit in lane 3 state bank 1 sets its fail bit (25) alone | `make signoff` of 041f072 |
+| scan | 16 chains per level, within 10% | lane 508 to 509 flops, top 246 to 247, assembled 3,294 to 3,301; shift passes through every chain of both levels (the assembled chains in 88.6 minutes) | `make signoff` of 041f072 |
+| four-state reset | no control output unknown after reset | 62,127 samples over 1,000 cycles, none unknown | `make signoff` of 041f072 |
+| static IR drop | lane 1.0%, top 2.0% | lane 0.88%; top 0.78% on VDD and 1.16% on VSS | `make signoff` of 041f072 |
+| idle power | at most 15% of full load | 4.6% (8.0 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 041f072 |
+| mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 041f072 |
+| routing | no violation | none at either level | `make signoff` of 041f072 |
+| DRC | no class of error beyond a stock block's | no judged marker in the windows checked, but many windows were never checked: lane 220 of its 352 windows of 10 um (eleven draws of the deck), top 985 of 2,312 (three draws, seeds 0, 25 and 37) | lane: `make signoff` of 9660e49 and ten `--seed` runs on its lane, which is bit for bit 041f072's; top: `make signoff` of 041f072 and `--seed` runs on its layout |
+| sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 041f072 |
 
 ## What is closed and what is open
 
@@ -76,19 +68,23 @@ Closed:
   connection map traced from the final netlists (`doc/mbist_map.rst`), the
   functional SRAM path note (`doc/sram_paths.rst`), the integration notes
   (`doc/integration.rst`), and the hand-off views (`make views`).
-* Both levels of release 1.0 routed, mended by their ECOs and signed off
-  under the release bars, in one `make signoff` from a clean clone. That
-  top's ECO made its Vt swaps on the routed database without routing, then
-  one scripted wire edit that moved a line end which the router had
-  patched into a VSS via. The edit (`flow/pcu_top/wire_eco.toml`, made by
-  `flow/scripts/wire_eco.py`) names wires of that layout only, so it runs
-  at 13c3b90 and no later build uses it.
-* The repairs of 9660e49, each with a bench check that fails on the
-  release RTL: `reset_crossings` starts MBIST as the previous run's done
-  crosses back and just as a run orphaned by `ta_trst_n` ends, and `resets`
-  reads the status snapshot during and after `rst_n`. Flat timing reports
-  the worst path from the collar select registers in `mbist` at SS and FF,
-  and fails when there is none.
+* Both levels of release 1.1 routed, mended by their ECOs and signed off
+  under the release bars, in one `make signoff` from a clean clone. The
+  top's tree step buffers a register clock pin that the builder left more
+  than 40 um from its driver, and the top's ECO makes only Vt swaps, on
+  data path cells and on clock buffers below the point where the worst
+  path's branches part, so every routed wire stands.
+* The repairs of release 1.0, each with a bench check that fails on its
+  RTL: `reset_crossings` starts MBIST as the previous run's done crosses
+  back and just as a run orphaned by `ta_trst_n` ends, and `resets` reads
+  the status snapshot during and after `rst_n`. Flat timing reports the
+  worst path from the collar select registers in `mbist` at SS and FF, and
+  fails when there is none.
+* Release 1.0's top ended with one scripted wire edit that moved a line
+  end which the router had patched into a VSS via. The edit
+  (`flow/pcu_top/wire_eco.toml`, made by `flow/scripts/wire_eco.py`) names
+  wires of that layout only, so it runs at 13c3b90 and no later build
+  uses it.
 * Every check of our own passes on the release run: flat timing in every
   mode, the boundary slack, the scan shift through every assembled chain,
   MBIST on the assembled netlist, the four-state reset, idle power, the
@@ -96,10 +92,6 @@ Closed:
 
 Open:
 
-* The top of the repaired RTL is not signed off yet: the top's sign-off in
-  the `make signoff` of 041f072 had not finished at this commit. Until it
-  passes, release 1.0 (13c3b90) is the signed-off design, with the three
-  faults named above.
 * DRC has not seen most of either die. The command checks a sample of
   10-um windows weighted by signal wiring, and windows with few signal
   wires (over the lane macros, and over the lanes at the top) are rarely
@@ -112,13 +104,12 @@ Open:
   on the top of 9660e49, where releasing the wires of the pin's own net
   moved the stop to a neighbouring pin on each retry. The top's ECO
   therefore makes only Vt swaps, which keep every wire.
-* The lane pins spread 6.2 ps at SS and 28.1 ps at FF on the released top,
-  against the plan's 20 ps. Flat timing and the boundary slack pass with
-  it.
+* The lane pins spread 3.8 ps at SS and 25.8 ps at FF on the released top, against the
+  plan's 20 ps. Flat timing and the boundary slack pass with it.
 * The port registers' branch is set by the estimate 25 ps after the other
   registers, from the first rebuild's correlation. On the released top it
-  landed 11 to 20 ps early at SS against the other branches' means, inside
-  the 46 ps window (22.4 ps from the mean at worst).
+  landed 13.5 to 27.0 ps early at SS against the other branches' means,
+  and sign-off's clock check holds every port register inside its window.
 * The lane's timing views are written in `func`, where `scan_en` is held
   at 0, so the top's timing with the views has no arc on `scan_en` into
   the lanes in `shift`. Only flat timing times that path.
@@ -150,7 +141,7 @@ Open:
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
 * Not checked at all: DRC in the windows named above (lane 132 of 352, top
-  1,849 of 2,312), antennas and device-level LVS (the kit has no rules
+  1,327 of 2,312), antennas and device-level LVS (the kit has no rules
   or deck for them), dynamic IR drop and glitch power, the bank macros'
   timing at any corner but typical, and scan capture (no ATPG patterns;
   the chains are checked by shift simulation only).
