@@ -110,12 +110,13 @@ hold buffers (six ``BUFx2`` after ``cfg_data[43]``, 177 ps at SS), which a
 minimum delay of 0 from the reference register needs against the 5% OCV on
 both clock paths. Where the top figure is below the lane figure (``rst_n``,
 ``cfg_valid`` and ``scan_in``), the top's part of the path takes more than
-its half, by about 10 to 28 ps, and the lane's spare covers it. ``rst_n``
-is the reset fan-out from ``lane_reset_n``, and ``scan_in`` in ``func`` is
+its half, and the lane's spare covers it. ``rst_n`` is the reset fan-out
+from ``lane_reset_n``, whose worst copy runs through a chain of repair
+buffers across the spine and keeps 49.6 ps, and ``scan_in`` in ``func`` is
 the hop from the top's own ``scan_in`` port with its 40% input delay. Hold
 is the closer margin: 2.4 ps at the lane's ``scan_in`` (into ``clk_en_q``,
-the first flop of chain 10), 3.9 ps at its ``clk_en``, and 1.9 ps over the
-whole path into lane 2's ``stream_counts``.
+the first flop of chain 10), 3.9 ps at its ``clk_en``, and 7.2 ps over the
+whole path into ``stream_counts``.
 
 In ``shift`` the script moves the SDC's case on ``scan_en`` to the scan
 flops' SE pins, as flat timing does, because OpenSTA passes no clock edge

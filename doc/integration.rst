@@ -116,7 +116,7 @@ sinks                                         SS              FF
 ============================================  ==============  ==============
 top registers, mean of each branch            626.5 to 653.5  340.3 to 345.6
 lane ``clk`` pins                             268.1 to 271.9  mean 157.2
-top registers, mean (midway)                  600.9           368.1
+top registers, mean (midway)                  603.4           368.8
 lane registers from the lane's pin (midway)   429.1           256.7
 ============================================  ==============  ==============
 
@@ -127,17 +127,18 @@ Port budgets count from the clock's mean arrival at the level's own
 registers (``at_mean_arrival`` in the SDC), not from the pin, so the
 insertion delay is not charged to the ports. For example, ``sensor_data``
 may change up to 415 ps after the clock edge reaches that mean, which at
-SS is 600.9 + 415 = 1,015.9 ps after the edge at the ``clk`` pin, and not
-before the mean itself, 368.1 ps after the edge at FF. A sensor interface
+SS is 603.4 + 415 = 1,018.4 ps after the edge at the ``clk`` pin, and not
+before the mean itself, 368.8 ps after the edge at FF. A sensor interface
 whose registers sit on a tree with about the same insertion therefore sees
 the specification's 415 ps directly. The records likewise leave for a
 capture register that needs at most 370 ps before the next edge at that
 mean. Flat timing (``scripts/flat_timing.py``) counts the top's ports from
 the top's registers too, not from the mean of every register of the
-design, which lies 64.4 ps later at SS because of the lanes' trees.
+design, which lies later at SS because of the lanes' trees (64.4 ps in
+the release 1.0 run).
 
 ``ta_tck`` enters on the west edge and is asynchronous to ``clk``. Its
-registers' mean lies 505.2 ps after the pin at SS and 322.4 ps at FF, and
+registers' mean lies 508.7 ps after the pin at SS and 324.1 ps at FF, and
 the test access ports count from it with 25% of the 40 ns period. In
 ``shift`` the ``clk`` pin runs at 100 MHz, and the scan ports have 40% of
 that period.

@@ -101,10 +101,11 @@ lane sign-off                               05:23
 top routed                                  05:25
 top's ECO in place, final database and GDS  05:40
 top sign-off                                08:05
-clock report, boundary slack, views         not ended at this commit
+clock report, boundary slack, views         08:19
 ==========================================  ======
 
-The lane, its views and the top's placement are bit for bit the eighth
+The make ended at 08:19 UTC (6 h 41 min), and its log holds no make
+error. The lane, its views and the top's placement are bit for bit the eighth
 run's (SHA-1 of the top's ``3_place.odb`` and the lane's ``5_route.odb``),
 and the top's ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``,
 ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are
@@ -166,14 +167,16 @@ at FF. The others::
     PASS mbist_netlist: all 48 macros pass MBIST on the netlists, and a stuck bit in lane 3 state bank 1 sets fail bit 25 alone
     mbist_map: PASS: 48 macros in 6 lanes agree with mbist_map.rst (16 s)
     PASS sram_paths: every macro found in both groups at SS and FF
+    PASS boundary_slack: every port group has a path with slack at least 0 on both sides
     scan_shift_sim: pcu_top, chains of 3294 to 3301 flops, 3557 cycles at 100 MHz, 88.6 minutes
 
 The clock report gave the six lane pins within 3.8 ps at SS and 25.8 ps at
 FF (release 1.0: 6.2 and 28.1 ps), and the port registers' branch a mean of
 626.5 ps at SS, 13.5 to 27.0 ps before the other branches' means.
 
-The scan map and the SRAM path note were written again from this run's
-databases. The top's own chains now end on other flops,
+The scan map, the SRAM path note and the boundary slack were written again
+from this run's databases. The lane side of the boundary slack is release
+1.0's to the tenth of a picosecond. The top's own chains now end on other flops,
 since the top's synthesis changed at 9660e49.
 
 DRC

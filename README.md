@@ -13,7 +13,7 @@ configuration decoder, the record merge, MBIST and test access.
 
 ![Routed pcu_top](runs/img/pcu_top_route.png)
 
-*The routed top of the release run (`make signoff` of 041f072): six lanes,
+*The routed top of release 1.0 (`make signoff` of 13c3b90; release 1.1 differs only in cells and wires of the top): six lanes,
 drawn as their abstracts, in two rows on either side of the spine, the
 sensor stream entering on the north edge and the records leaving on the
 south edge, on M7 over the lanes.*
