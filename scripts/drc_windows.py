@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
-"""The DRC windows that signoff's sampled deck run draws for each seed, read from its own draw (no DRC is run)."""
+"""The DRC windows that signoff's sampled deck run draws for each seed, read from its own draw (no DRC is run), and seeds that draw the windows not yet checked."""
 
 import argparse
 import csv
 import importlib
 import math
+import multiprocessing
 import pkgutil
 import sys
-from pathlib import Path
+import types
+
+import numpy as np
 
 sys.path.insert(0, "/opt/signoff")
 from signoff import asap7, checks, config, core, decks, geometry  # noqa: E402
@@ -22,6 +25,9 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+", required=True, help="seeds that were run (0 is the default draw)")
     parser.add_argument("--work", default="build/drc_windows", help="folder for the database dump")
     parser.add_argument("--csv", required=True, help="table to write: level, seed, column, row, x0, y0, x1, y1 in um")
+    parser.add_argument("--choose", type=int, default=0, help="then pick this many more seeds that add the most windows")
+    parser.add_argument("--pool", type=int, default=2000, help="seeds 0 to POOL-1 are candidates for --choose")
+    parser.add_argument("--jobs", type=int, default=1, help="processes for --choose")
     args = parser.parse_args()
 
     job = core.Job(config.load(args.config, {}), args.work, 4, seed=0)
@@ -55,6 +61,74 @@ def main():
             covered |= fresh
             print(f"{level} seed {seed}: {len(cells)} windows, {len(fresh)} new, {len(covered)} of {total} so far")
     print(f"{level}: {len(covered)} of {columns * lines} windows in {len(args.seeds)} draws")
+    if args.choose:
+        choose(job, outline, covered, args)
+
+
+SHARED = {}
+
+
+class CachedHistogram:
+    """numpy for the command's draw, with its wire histogram made once: it is the same for every seed."""
+
+    def __init__(self):
+        self.numpy, self.histograms = np, {}
+
+    def __getattr__(self, name):
+        return getattr(self.numpy, name)
+
+    def histogram2d(self, x, y, bins):
+        key = tuple(len(edges) for edges in bins)
+        if key not in self.histograms:
+            self.histograms[key] = self.numpy.histogram2d(x, y, bins)
+        return self.histograms[key]
+
+
+def draw(seeds):
+    """The squares (column, row) of each seed's draw, as a flat index."""
+    job, outline = SHARED["job"], SHARED["outline"]
+    columns, lines = (math.ceil(size / asap7.WINDOW_UM) for size in (outline.width(), outline.height()))
+    step_x, step_y = outline.width() / columns, outline.height() / lines
+    drawn = []
+    for seed in seeds:
+        job.seed = seed
+        windows, _ = asap7._windows(job, outline)
+        drawn.append([round((w.left - outline.left) / step_x) * lines + round((w.bottom - outline.bottom) / step_y)
+                      for w in windows])
+    return drawn
+
+
+def choose(job, outline, covered, args):
+    """Greedy cover of the windows not yet drawn, over seeds 0 to POOL-1."""
+    columns, lines = (math.ceil(size / asap7.WINDOW_UM) for size in (outline.width(), outline.height()))
+    seeds = [seed for seed in range(args.pool) if seed not in args.seeds]
+    parts = [seeds[at::args.jobs] for at in range(args.jobs)]
+    SHARED.update(job=job, outline=outline)
+    asap7.np = CachedHistogram()
+    asap7._windows(job, outline)
+    drawing = geometry.drawing(job)
+    empty = types.SimpleNamespace(wires=drawing.wires[:0], wire_net=drawing.wire_net[:0], supplies=set(),
+                                  units=drawing.units)
+    geometry.drawing = lambda _job: empty
+    with multiprocessing.get_context("fork").Pool(args.jobs) as pool:
+        results = pool.map(draw, parts)
+    order = [seed for part in parts for seed in part]
+    drawn = np.zeros((len(order), columns * lines), dtype=bool)
+    for row, squares in enumerate(square for part in results for square in part):
+        drawn[row, squares] = True
+    open_squares = np.ones(columns * lines, dtype=bool)
+    for column, row in covered:
+        open_squares[column * lines + row] = False
+    picked = []
+    while len(picked) < args.choose and open_squares.any():
+        gains = drawn[:, open_squares].sum(axis=1)
+        best = int(gains.argmax())
+        if gains[best] == 0:
+            break
+        picked.append(order[best])
+        open_squares &= ~drawn[best]
+        print(f"choose seed {order[best]}: {gains[best]} new, {columns * lines - open_squares.sum()} so far")
+    print(f"chosen: {' '.join(map(str, picked))}; {open_squares.sum()} windows still open")
 
 
 if __name__ == "__main__":
