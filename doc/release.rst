@@ -88,9 +88,9 @@ items stay open, with the figures of the release run:
   mutants check passes with them (18 of 20 control mutants caught).
 * DRC is a miss: the deck has seen only part of the top. The lane has
   been checked on every one of its 352 windows of 10 um (42 draws on a
-  lane bit for bit this release's) and the top on 1,763 of its 2,312
-  (eight draws on this release's layout). No judged marker was found. The
-  top's other 549 windows were never checked.
+  lane bit for bit this release's) and the top on 1,871 of its 2,312
+  (nine draws on this release's layout). No judged marker was found. The
+  top's other 441 windows were never checked.
 * Not checked: antennas and device-level LVS (the kit has no rules or deck
   for them), dynamic IR drop and glitch power, the bank macros' timing at
   any corner but typical (every figure on a macro path is an estimate),

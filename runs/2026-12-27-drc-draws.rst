@@ -1,5 +1,5 @@
 DRC draws on release 1.1: the lane on every window
-===================================================
+==================================================
 
 ``signoff`` checks a die of more than 36 windows of 10 um on a fifth of
 them. Each window gets a random key from the run's seed, divided by the
@@ -15,9 +15,10 @@ listed a full cover as out of reach.
 for every seed of a large pool and picks seeds greedily, each the one
 that adds the most windows not yet checked. With the eleven lane draws
 already run, 31 seeds out of 100,000 complete the lane. For the top, after
-its first seven draws below, 15 seeds out of 50,000 complete it. The listing
-reads the draw from ``signoff``'s own code on the level's database and
-runs no deck.
+its first seven draws below, 15 seeds out of 50,000 would complete it.
+We ran the first two of them, and a pool of 200,000 then needs 12 more.
+The listing reads the draw from ``signoff``'s own code on the level's
+database and runs no deck.
 
 Every run below is ``signoff run signoff/pcu_lane.toml --only drc --seed
 N -j 3`` (or ``pcu_top.toml``) into a folder of its own, at nice 19 and up
@@ -31,9 +32,9 @@ Lane
 The first eleven draws are those of the eighth run's record, which ran
 beside that make.
 
-======  =======  ======  ======  ==============
+======  =======  ======  ======  ========================
 seed    windows  new     so far  deck time
-======  =======  ======  ======  ==============
+======  =======  ======  ======  ========================
 0       71       71      71      3,409 s (make)
 146     71       52      123     1,070 s
 130     71       32      155     1,048 s
@@ -76,7 +77,7 @@ seed    windows  new     so far  deck time
 10286   71       2       349     1,200 s
 34298   71       2       351     1,211 s
 674     71       1       352     1,255 s
-======  =======  ======  ======  ==============
+======  =======  ======  ======  ========================
 
 Every lane run passed, with no marker beyond the stock rules (22,505 to
 25,606 stock markers a run). All 352 of the lane's windows have now been
@@ -87,12 +88,13 @@ Top
 
 Seeds 0, 25 and 37 are those of the ninth run's record. Seeds 11, 15, 23
 and 28 came from a greedy choice over seeds 0 to 60, started before the
-larger pool was read, and 40183 is the first of the larger pool's choice
-after them.
+larger pool was read, and 40183 and 1326 are the first two of the
+larger pool's choice after them. Seed 1326 ran at ``-j 10``, beside
+the last two lane draws for its first ten minutes.
 
-======  =======  ======  ======  ==============
+======  =======  ======  ======  ========================
 seed    windows  new     so far  deck time
-======  =======  ======  ======  ==============
+======  =======  ======  ======  ========================
 0       463      463     463     7,048 s (make)
 25      463      278     741     8,900 s
 37      463      244     985     6,285 s
@@ -101,22 +103,23 @@ seed    windows  new     so far  deck time
 23      463      147     1,513   8,313 s
 28      463      122     1,635   8,203 s
 40183   463      128     1,763   8,262 s
-======  =======  ======  ======  ==============
+1326    463      108     1,871   2,781 s (-j 10)
+======  =======  ======  ======  ========================
 
 Every top run passed, with no marker beyond the stock rules (362,290 to
-375,406 stock markers a run). 549 of the top's 2,312 windows have not
-been checked. The seeds that cover them, in the order of the greedy
-choice, are 1326, 4978, 44968, 9761, 14069, 9563, 39348, 26861, 31867,
-27529, 5379, 31046, 8880 and 2. A top draw takes about 2 h 20 min at
+375,406 stock markers a run). 441 of the top's 2,312 windows have not
+been checked. A greedy choice over seeds 0 to 199,999 covers them with
+12 draws: 129458, 79085, 66615, 189484, 88847, 7105, 125977, 138694,
+41643, 19548, 28748 and 251. A top draw takes about 2 h 20 min at
 ``-j 3`` with four others beside it, about 20 minutes of it in cutting
-the windows, so the 14 draws need about seven hours of the machine, five
-at a time.
+the windows, so the 12 draws need about seven hours of the machine,
+five at a time.
 ``runs/drc_windows_top.csv`` lists the windows of every draw.
 
 What was run and what was not
 -----------------------------
 
-* The deck on every window of the lane and on 1,763 of the top's 2,312
+* The deck on every window of the lane and on 1,871 of the top's 2,312
   windows, on the release's GDS.
-* No deck run on the top's other 549 windows. DRC stays a miss in the
+* No deck run on the top's other 441 windows. DRC stays a miss in the
   README and the release note until they are checked.

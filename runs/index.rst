@@ -64,7 +64,7 @@ top ahead of the make       041f072   pcu_top    GDS, ECO      +4.0      0      
 make signoff, lane          041f072   pcu_lane   GDS           +9.5      0         +2.6      0         0      --
 make signoff, top           041f072   pcu_top    GDS, ECO      +4.0      0         +2.7      0         0      --
 lane DRC, 31 chosen seeds   041f072   pcu_lane   DRC draws     --        --        --        --        0      --
-top DRC, five more seeds    041f072   pcu_top    DRC draws     --        --        --        --        0      --
+top DRC, six more seeds     041f072   pcu_top    DRC draws     --        --        --        --        0      --
 ==========================  ========  =========  ============  ========  ========  ========  ========  =====  ==========
 
 From the scan-stitched lane on, slack is sign-off's own at SS for setup and
@@ -92,7 +92,7 @@ Records:
 * ``2026-12-26-seventh-signoff.rst``: the ``make signoff`` of the release tag, which gives both levels' SIGNOFF PASS in one run on a build bit for bit that of the sixth.
 * ``2026-12-26-eighth-signoff.rst``: the repairs of release 1.0 and their bench checks, the ``make signoff`` of 9660e49 with the lane's SIGNOFF PASS and the top's ECO stopped by DRT-1231 at lane 0's ``cfg_data`` pins, and eleven DRC draws on the lane.
 * ``2026-12-27-ninth-signoff.rst``: the clock skew and the far clock pin behind the top's miss, the tree step and the clock Vt ECO that mend them in place, the ``make signoff`` of 041f072, release 1.1, in which both levels pass under the release bars, and two further DRC draws on the top.
-* ``2026-12-27-drc-draws.rst``: seeds chosen to cover the windows not yet checked, 31 DRC draws that complete the lane and five more on the top, which stands at 1,763 of its 2,312 windows.
+* ``2026-12-27-drc-draws.rst``: seeds chosen to cover the windows not yet checked, 31 DRC draws that complete the lane and six more on the top, which stands at 1,871 of its 2,312 windows.
 
 The lane placed on 7a5043a (``make lane-place``, 4 threads) carries the
 restructured F2 stage, where each ``S_d - S_0`` is resolved once from the

@@ -48,7 +48,7 @@ that the collar select register launches (`flow/constraints/`).
 | idle power | at most 15% of full load | 4.6% (8.0 of 174.0 mW at TT, standard cells, six lanes and the top) | `make signoff` of 041f072 |
 | mutants, coverage | 85%; 90% lines and branches | lane 29 of 30 (survivor 20 is equivalent), 100% lines, 99.7% branches; top 100% of all mutants and 90% of control mutants (survivors 91 and 97, below), 100% lines, 99.6% branches | `make signoff` of 041f072 |
 | routing | no violation | none at either level | `make signoff` of 041f072 |
-| DRC | no class of error beyond a stock block's | no judged marker in the windows checked; lane: every one of its 352 windows of 10 um (42 draws of the deck); top: 1,763 of 2,312 (eight draws), the other 549 never checked | lane: `make signoff` of 9660e49 and 41 `--seed` runs on its lane, which is bit for bit 041f072's; top: `make signoff` of 041f072 and seven `--seed` runs on its layout (`runs/2026-12-27-drc-draws.rst`) |
+| DRC | no class of error beyond a stock block's | no judged marker in the windows checked; lane: every one of its 352 windows of 10 um (42 draws of the deck); top: 1,871 of 2,312 (nine draws), the other 441 never checked | lane: `make signoff` of 9660e49 and 41 `--seed` runs on its lane, which is bit for bit 041f072's; top: `make signoff` of 041f072 and eight `--seed` runs on its layout (`runs/2026-12-27-drc-draws.rst`) |
 | sign-off | SIGNOFF PASS in every mode | lane: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks; both under the release bars | `make signoff` of 041f072 |
 
 ## What is closed and what is open
@@ -95,9 +95,9 @@ Open:
 * DRC has not seen all of the top. The command checks a sample of 10-um
   windows weighted by signal wiring, so windows with few signal wires are
   rarely drawn. Seeds chosen with `scripts/drc_windows.py --choose` have
-  taken the lane through every window and the top through 1,763 of its
-  2,312. The 14 further top draws that cover the rest take about seven
-  hours of the machine.
+  taken the lane through every window and the top through 1,871 of its
+  2,312. The 12 further top draws that cover the rest take about
+  seven hours of the machine.
 * The cause of DRT-1231 on the routed top is not found. Every routing pass
   that keeps the top's wires has stopped in its first repair iteration on a
   lane pin: lane 2's stream pins on release 1.0's top
@@ -141,7 +141,7 @@ Open:
   start that clears them, and a main reset returns the scheduler to idle, so
   an aborted run is never copied. The lane's own `mbist_fail` port would show
   the extra bits, but the lane's mutant draw does not hold this mutant.
-* Not checked at all: DRC in 549 of the top's 2,312 windows, antennas
+* Not checked at all: DRC in 441 of the top's 2,312 windows, antennas
   and device-level LVS (the kit has no rules or deck for them), dynamic IR drop and glitch power, the bank macros'
   timing at any corner but typical, and scan capture (no ATPG patterns;
   the chains are checked by shift simulation only).
