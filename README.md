@@ -246,6 +246,6 @@ and capacitances in fF.
 
 ## Release
 
-Release 1.0 carries the tag `v1.0`. Its note, `doc/release.rst`, gives the
-release run and its verdict lines, the state of each level, where each
-deliverable is and the open items.
+Release 1.1 carries the tag `v1.1` (041f072). Its note, `doc/release.rst`,
+gives the release run and its verdict lines, the state of each level, where
+each deliverable is and the open items.
